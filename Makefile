@@ -8,13 +8,13 @@ export TMPDIR := /tmp
 
 all: signoff
 
-# continuous integration: lock, design, bench and mutants at every level, the slice through global placement,
+# continuous integration: lock, design, bench, coverage and mutants at every level, the slice through global placement,
 # early sign-off at every level and the project's own checks
 ci: function own-checks ci-place early floorplan-check
 
 function:
 	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out $(BUILD)/ci/$$level || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$$level || exit 1; \
 	done
 
 -include mk/flow.mk
@@ -22,3 +22,4 @@ function:
 -include mk/checks.mk
 -include model/model.mk
 -include mk/own_checks.mk
+-include mk/signoff.mk

@@ -1,6 +1,10 @@
-include = "signoff/aggregation_slice.limits.toml"
+include = ["signoff/aggregation_slice.limits.toml", "signoff/aggregation_slice.sources.toml"]
 design = "designs/aggregation_slice.json"
 name = "aggregation_slice-$variant"
+
+# the silence run waits 2^23 idle cycles for the hold flags to clear, which the gate-level simulation does not
+# finish within the default time-out
+patience = 2
 
 [vars]
 variant = "base"
