@@ -1,13 +1,23 @@
-# timing view of a placed level for the level above, one corner per session (VIEW_CORNER),
-# and its abstract LEF once (VIEW_LEF). The SDC is read without port drivers (FLOW_VIEWS).
+# timing view of a routed level for the level above, one corner per session (VIEW_CORNER), and its
+# abstract LEF once (VIEW_LEF). The SDC is read without port drivers (FLOW_VIEWS), since write_timing_model
+# would count the clock port's driver into every arc, and with the tree built, so that every arc carries
+# the level's own clock insertion delay. Parasitics are the final extraction (VIEW_SPEF), else the
+# placement estimate.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VIEW_ODB)
 set ::env(FLOW_VIEWS) 1
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+report_worst_slack -max
+report_worst_slack -min
 
 # write_timing_model counts source latency into every arc
 set_clock_latency -source 0 [all_clocks]

@@ -1,6 +1,8 @@
 # physical flow: ORFS stages per level, rerun when the content of their inputs changes
 
 FLOW_THREADS := 8
+# the formatter runs beside the slice on the 15 cores, at a count of its own so that its runs repeat
+FLOW_ARGS_report_formatter = NUM_CORES=7
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # hold repair after the tree may use the HB delay cells, which *xp* bars elsewhere
@@ -30,6 +32,10 @@ FLOW_ROUTE_VARS := PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_ARG
 FLOW_FILL_VARS := FILL_CELLS PRE_FILLCELL_TCL POST_FILLCELL_TCL USE_FILL FILL_CONFIG PRE_DENSITY_FILL_TCL \
   POST_DENSITY_FILL_TCL
 FLOW_FINAL_VARS := PRE_FINAL_REPORT_TCL RCX_RULES GDS_ALLOW_EMPTY GDS_FILES GDS_LAYER_MAP KLAYOUT_TECH_FILE
+
+# the repair ECO's margins, in ps: flat timing reads hold inside a block 4 to 6 ps worse than the block alone
+ECO_SETUP_MARGIN := 10
+ECO_HOLD_MARGIN := 8
 
 # detailed routing starts only from a global route without overflow and with setup within this of met
 FLOW_ROUTE_WNS_FLOOR_PS := -20
@@ -154,6 +160,32 @@ build/$(1)/stamps/final.done: build/$(1)/stamps/final.key build/$(1)/stamps/fill
 	cp $$($(1)_results)/1_2_yosys.v build/$(1)/signoff/synth.v
 	touch $$@
 
+# sign-off's timing of the routed level, whose parasitics the repair reads; its misses are expected here
+build/$(1)/stamps/timing.done: build/$(1)/stamps/final.done
+	rm -rf build/$(1)/eco_timing
+	-signoff run signoff/$(1).toml --only timing --out build/$(1)/eco_timing > build/$(1)/eco_timing.log 2>&1
+	test -s build/$(1)/eco_timing/parasitics/SS.spef && test -s build/$(1)/eco_timing/parasitics/FF.spef
+	touch $$@
+
+# repair ECO on the routed database with sign-off's parasitics, then the final stage again as the variant
+# repair, whose database and GDS sign-off reads
+build/$(1)/stamps/repair.key: build/$(1)/stamps/final.key FORCE
+	@printf 'ECO_SETUP_MARGIN: %s\nECO_HOLD_MARGIN: %s\nDONT_USE_CELLS: %s\n' $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
+	  '$(FLOW_CTS_DONT_USE)' | $(PYTHON_EXE) flow/stage_key.py --out $$@ --after $$< flow/eco_repair.tcl
+
+build/$(1)/stamps/repair.done: build/$(1)/stamps/repair.key build/$(1)/stamps/timing.done
+	mkdir -p build/$(1)/results/asap7/$(1)/repair build/$(1)/logs/asap7/$(1)/repair
+	$$(call orfs,$(1)) DONT_USE_CELLS='$(FLOW_CTS_DONT_USE)' run RUN_SCRIPT=$$(CURDIR)/flow/eco_repair.tcl \
+	  RUN_LOG_NAME_STEM=eco_repair ECO_ODB=$$(CURDIR)/$$($(1)_results)/6_final.odb ECO_SDC=$$(CURDIR)/$(3) \
+	  ECO_SPEF_SLOW=$$(CURDIR)/build/$(1)/eco_timing/parasitics/SS.spef \
+	  ECO_SPEF_FAST=$$(CURDIR)/build/$(1)/eco_timing/parasitics/FF.spef \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_THREADS=$(FLOW_THREADS) \
+	  ECO_OUT=$$(CURDIR)/build/$(1)/results/asap7/$(1)/repair/6_1_fill.odb
+	$$(call orfs,$(1)) FLOW_VARIANT=repair do-6_final.sdc do-6_report do-gds
+	cp build/$(1)/results/asap7/$(1)/repair/6_final.odb build/$(1)/signoff/final.odb
+	cp build/$(1)/results/asap7/$(1)/repair/6_final.gds build/$(1)/signoff/final.gds
+	touch $$@
+
 build/$(1)/final.txt: build/$(1)/stamps/final.done flow/report_placed.tcl
 	$$(call orfs,$(1)) run RUN_SCRIPT=$$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=report_final REPORT_TREE=1 \
 	  REPORT_ODB=$$(CURDIR)/$$($(1)_results)/6_final.odb REPORT_SDC=$$(CURDIR)/$(3) \
@@ -164,15 +196,17 @@ build/$(1)/final.txt: build/$(1)/stamps/final.done flow/report_placed.tcl
 	$(PYTHON_EXE) $$(FLOW_HOME)/util/genElapsedTime.py -d build/$(1)/logs/asap7/$(1)/base >> $$@.tmp
 	mv $$@.tmp $$@
 
-# views for the level above: abstract LEF and one Liberty per corner, each from a session with that corner alone
-build/$(1)/stamps/views.key: build/$(1)/stamps/place.key FORCE
+# views for the level above, from the routed and extracted level: abstract LEF and one Liberty per corner,
+# each from a session with that corner alone
+build/$(1)/stamps/views.key: build/$(1)/stamps/repair.key FORCE
 	@$$(call stage_key,$(1),CORNERS TYPICAL_LIB_FILES SLOW_LIB_FILES FAST_LIB_FILES,--after $$< flow/write_views.tcl $(3))
 
-build/$(1)/stamps/views.done: build/$(1)/stamps/views.key build/$(1)/stamps/place.done
+build/$(1)/stamps/views.done: build/$(1)/stamps/views.key build/$(1)/stamps/repair.done
 	mkdir -p build/$(1)/views
 	for corner in slow typical fast; do \
 	  $$(call orfs,$(1)) run RUN_SCRIPT=$$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$$$corner CORNERS=$$$$corner \
-	    VIEW_CORNER=$$$$corner VIEW_ODB=$$(CURDIR)/$$($(1)_results)/3_6_place_repair_timing.odb VIEW_SDC=$$(CURDIR)/$(3) \
+	    VIEW_CORNER=$$$$corner VIEW_ODB=$$(CURDIR)/build/$(1)/results/asap7/$(1)/repair/6_final.odb VIEW_SDC=$$(CURDIR)/$(3) \
+	    VIEW_SPEF=$$(CURDIR)/build/$(1)/results/asap7/$(1)/repair/6_final.spef \
 	    VIEW_LIB=$$(CURDIR)/build/$(1)/views/$(1)_$$$$corner.lib VIEW_LEF=$$(CURDIR)/build/$(1)/views/$(1).lef || exit 1; \
 	done
 	touch $$@
@@ -214,6 +248,8 @@ $(2)-route: build/$(1)/stamps/route.done
 $(2)-fill: build/$(1)/stamps/fill.done
 $(2)-final: build/$(1)/stamps/final.done
 $(2)-final-report: build/$(1)/final.txt
+.PHONY: $(2)-repair
+$(2)-repair: build/$(1)/stamps/repair.done
 .PHONY: $(2)-synth $(2)-floorplan $(2)-global-place $(2)-place $(2)-views $(2)-report $(2)-picture $(2)-floorplan-check
 $(2)-views: build/$(1)/stamps/views.done
 $(2)-synth: build/$(1)/stamps/synth.done
@@ -240,12 +276,13 @@ floorplan-check: build/aggregation_slice/stamps/global_place.done
 	$(call orfs,aggregation_slice) run RUN_SCRIPT=$(CURDIR)/scripts/floorplan_check RUN_LOG_NAME_STEM=floorplan_check \
 	  LEVEL=aggregation_slice DATABASE=$(CURDIR)/$(aggregation_slice_results)/3_3_place_gp.odb
 
-# [power] sources of each partition at the top's M6 to M7 via points, for its sign-off configuration; read from the
-# top's floorplan, which is not rebuilt here
+# [power] sources of each level for its sign-off configuration (signoff/LEVEL.sources.toml): each partition at
+# the top's M6 to M7 via points, the top where the chip's M8 straps cross its M7 straps. Read from the top's
+# floorplan, which is not rebuilt here.
 .PHONY: power-sources
 power-sources:
 	test -f build/telemetry_loop/results/asap7/telemetry_loop/base/2_floorplan.odb
-	POWER_ODB=$(CURDIR)/build/telemetry_loop/results/asap7/telemetry_loop/base/2_floorplan.odb \
+	POWER_OUT=$(CURDIR)/signoff POWER_ODB=$(CURDIR)/build/telemetry_loop/results/asap7/telemetry_loop/base/2_floorplan.odb \
 	  openroad -exit -no_init -no_splash -threads 1 flow/power_sources.tcl | grep -v '^OpenROAD\|^Features\|^This program\|^$$'
 
 # the slice synthesized at the other set counts that the RTL allows, for cell counts only

@@ -1,4 +1,4 @@
-include = "signoff/report_formatter.limits.toml"
+include = ["signoff/report_formatter.limits.toml", "signoff/report_formatter.sources.toml"]
 design = "designs/report_formatter.json"
 name = "report_formatter-$variant"
 

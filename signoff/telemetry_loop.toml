@@ -1,4 +1,4 @@
-include = "signoff/telemetry_loop.limits.toml"
+include = ["signoff/telemetry_loop.limits.toml", "signoff/telemetry_loop.sources.toml"]
 design = "designs/telemetry_loop.json"
 name = "telemetry_loop-$variant"
 patience = 4

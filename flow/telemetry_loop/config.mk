@@ -51,3 +51,6 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/telemetry_loop/route_repair.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/telemetry_loop/reset_removal.tcl
+
+# global route: slew and setup repaired again after the stock hold repair, as in the partitions
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
