@@ -13,6 +13,17 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
 
+# the scan stitcher names its port buffers and their nets after the port bit (scan_out[0]_buffer), and
+# sign-off then finds those nets without parasitics: the bit index goes to the end of the name
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {[regexp {^(\w+)\[(\d+)\]_(buffer|port)$} [$object getName] -> base index kind]} {
+    $object rename ${base}_${kind}_$index
+    incr renamed
+  }
+}
+utl::info FLW 510 "$renamed scan port buffers and nets renamed"
+
 # parasitics go in ahead of the SDC, whose port budgets count from the clock arrivals at that time
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
@@ -31,12 +42,53 @@ proc report_slack {stage} {
 
 report_slack "before repair"
 
+
+# clock leaves whose sinks see more than this slew at the slow corner, in ps: sign-off holds clock slew to
+# 60 ps at TT
+set clock_slew_limit 55
+proc slow_clock_leaves {block limit} {
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || [llength $sinks] < 4} {
+      continue
+    }
+    set worst 0
+    foreach iterm $sinks {
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[llength $pin]} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst > $limit} {
+      lappend leaves [list $net $driver $sinks $worst]
+    }
+  }
+  return $leaves
+}
+
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set stem [file rootname $::env(ECO_OUT)]
 file mkdir [file dirname $::env(ECO_OUT)]
-if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold_margin} {
-  utl::info FLW 502 "setup and hold are met with their margins, the database is written unchanged"
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+utl::info FLW 511 "$electrical slew and capacitance violations"
+set leaves [slow_clock_leaves $block $clock_slew_limit]
+utl::info FLW 512 "[llength $leaves] clock leaves over $clock_slew_limit ps of slew"
+if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold_margin && $electrical == 0
+    && ![llength $leaves]} {
+  utl::info FLW 502 "setup and hold are met with their margins, the database is written unchanged but for names"
   write_db $::env(ECO_OUT)
   write_sdc -no_timestamp $stem.sdc
   exit
@@ -69,6 +121,74 @@ foreach inst [$block getInsts] {
 }
 set pins_before [net_pins $block]
 global_route -start_incremental
+
+# A leaf whose sinks lie along a port edge can span 60 um, and its slew then breaks the clock limit. Its
+# sinks are cut into groups of about 20 um along the longer side, and each group away from the driver gets
+# a buffer of the driver's kind, placed at its middle and fed from the driver's own input, so that every
+# sink keeps its depth in the tree.
+set dbu [$block getDbUnitsPerMicron]
+set split 0
+foreach leaf $leaves {
+  lassign $leaf net driver sinks worst
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set groups [expr {max(2, int(ceil(max($width, $height) / (20.0 * $dbu))))}]
+  set placed {}
+  foreach iterm $sinks {
+    lappend placed [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+  }
+  set placed [lsort -integer -index $axis $placed]
+  set size [expr {int(ceil(double([llength $placed]) / $groups))}]
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
+  set chunks {}
+  for {set first 0} {$first < [llength $placed]} {incr first $size} {
+    lappend chunks [lrange $placed $first [expr {$first + $size - 1}]]
+  }
+  set nearest 0
+  set best ""
+  foreach chunk $chunks index [lsearch -all $chunks *] {
+    set middle [expr {([lindex $chunk 0 $axis] + [lindex $chunk end $axis]) / 2}]
+    if {$best eq "" || abs($middle - $driver_at) < $best} {
+      set best [expr {abs($middle - $driver_at)}]
+      set nearest $index
+    }
+  }
+  set input [[[$driver getInst] findITerm A] getNet]
+  foreach chunk $chunks index [lsearch -all $chunks *] {
+    if {$index == $nearest} {
+      continue
+    }
+    incr split
+    set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] clock_split_buffer_$split]
+    set branch [odb::dbNet_create $block clock_split_$split]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $branch
+    set sum_x 0
+    set sum_y 0
+    foreach entry $chunk {
+      lassign $entry iterm x y
+      $iterm disconnect
+      $iterm connect $branch
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $buffer setLocation [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]
+    $buffer setPlacementStatus PLACED
+  }
+  utl::info FLW 513 "[$net getName] ([format %.0f $worst] ps) cut into [llength $chunks] groups"
+}
+utl::info FLW 514 "$split clock buffers added"
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 

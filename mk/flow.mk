@@ -37,6 +37,11 @@ FLOW_FINAL_VARS := PRE_FINAL_REPORT_TCL RCX_RULES GDS_ALLOW_EMPTY GDS_FILES GDS_
 ECO_SETUP_MARGIN := 10
 ECO_HOLD_MARGIN := 8
 
+# the formatter goes to sign-off without the repair ECO: its clock leaves along the port edge need a tree
+# built again with smaller clusters, and splitting them in the ECO moved the tree so far that 880 hold
+# buffers followed and detailed routing stalled at 2,930 violations (run formatter-eco-1)
+FLOW_ECO_report_formatter := off
+
 # detailed routing starts only from a global route without overflow and with setup within this of met
 FLOW_ROUTE_WNS_FLOOR_PS := -20
 
@@ -170,30 +175,39 @@ build/$(1)/stamps/timing.done: build/$(1)/stamps/final.done
 # repair ECO on the routed database with sign-off's parasitics, then the final stage again as the variant
 # repair, whose database and GDS sign-off reads
 build/$(1)/stamps/repair.key: build/$(1)/stamps/final.key FORCE
-	@printf 'ECO_SETUP_MARGIN: %s\nECO_HOLD_MARGIN: %s\nDONT_USE_CELLS: %s\n' $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
-	  '$(FLOW_CTS_DONT_USE)' | $(PYTHON_EXE) flow/stage_key.py --out $$@ --after $$< flow/eco_repair.tcl
+	@printf 'ECO_SETUP_MARGIN: %s\nECO_HOLD_MARGIN: %s\nDONT_USE_CELLS: %s\n$(if $(FLOW_ECO_$(1)),ECO: $(FLOW_ECO_$(1))\n)' \
+	  $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) '$(FLOW_CTS_DONT_USE)' \
+	  | $(PYTHON_EXE) flow/stage_key.py --out $$@ --after $$< flow/eco_repair.tcl
 
-build/$(1)/stamps/repair.done: build/$(1)/stamps/repair.key build/$(1)/stamps/timing.done
+build/$(1)/stamps/eco.done: build/$(1)/stamps/repair.key build/$(1)/stamps/timing.done
 	mkdir -p build/$(1)/results/asap7/$(1)/repair build/$(1)/logs/asap7/$(1)/repair
+ifeq ($(FLOW_ECO_$(1)),off)
+	cp $$($(1)_results)/6_final.odb build/$(1)/results/asap7/$(1)/repair/6_1_fill.odb
+	cp $$($(1)_results)/6_final.sdc build/$(1)/results/asap7/$(1)/repair/6_1_fill.sdc
+else
 	$$(call orfs,$(1)) DONT_USE_CELLS='$(FLOW_CTS_DONT_USE)' run RUN_SCRIPT=$$(CURDIR)/flow/eco_repair.tcl \
 	  RUN_LOG_NAME_STEM=eco_repair ECO_ODB=$$(CURDIR)/$$($(1)_results)/6_final.odb ECO_SDC=$$(CURDIR)/$(3) \
 	  ECO_SPEF_SLOW=$$(CURDIR)/build/$(1)/eco_timing/parasitics/SS.spef \
 	  ECO_SPEF_FAST=$$(CURDIR)/build/$(1)/eco_timing/parasitics/FF.spef \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_THREADS=$(FLOW_THREADS) \
 	  ECO_OUT=$$(CURDIR)/build/$(1)/results/asap7/$(1)/repair/6_1_fill.odb
-	$$(call orfs,$(1)) FLOW_VARIANT=repair do-6_final.sdc do-6_report do-gds
+endif
+	touch $$@
+
+# the repaired database through the final report and GDS
+build/$(1)/stamps/repair.done: build/$(1)/stamps/eco.done
+	cp build/$(1)/results/asap7/$(1)/repair/6_1_fill.sdc build/$(1)/results/asap7/$(1)/repair/6_final.sdc
+	$$(call orfs,$(1)) FLOW_VARIANT=repair do-6_report do-gds
 	cp build/$(1)/results/asap7/$(1)/repair/6_final.odb build/$(1)/signoff/final.odb
 	cp build/$(1)/results/asap7/$(1)/repair/6_final.gds build/$(1)/signoff/final.gds
 	touch $$@
 
-build/$(1)/final.txt: build/$(1)/stamps/final.done flow/report_placed.tcl
-	$$(call orfs,$(1)) run RUN_SCRIPT=$$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=report_final REPORT_TREE=1 \
-	  REPORT_ODB=$$(CURDIR)/$$($(1)_results)/6_final.odb REPORT_SDC=$$(CURDIR)/$(3) \
-	  REPORT_PARASITICS=$$(CURDIR)/$$($(1)_results)/6_final.spef \
+build/$(1)/repaired.txt: build/$(1)/stamps/repair.done flow/report_placed.tcl
+	$$(call orfs,$(1)) run RUN_SCRIPT=$$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=report_repaired REPORT_TREE=1 \
+	  REPORT_ODB=$$(CURDIR)/build/$(1)/results/asap7/$(1)/repair/6_final.odb REPORT_SDC=$$(CURDIR)/$(3) \
+	  REPORT_PARASITICS=$$(CURDIR)/build/$(1)/results/asap7/$(1)/repair/6_final.spef \
 	  REPORT_LOOP_FROM='$$(FLOW_LOOP_FROM_$(1))' REPORT_LOOP_TO='$$(FLOW_LOOP_TO_$(1))' > $$@.tmp
-	grep -h '\[INFO DRT-0199\]\|Number of violations\|Total wire length' build/$(1)/logs/asap7/$(1)/base/5_2_route.log \
-	  | tail -3 >> $$@.tmp
-	$(PYTHON_EXE) $$(FLOW_HOME)/util/genElapsedTime.py -d build/$(1)/logs/asap7/$(1)/base >> $$@.tmp
+	grep -h 'FLW-05\|worst setup slack' build/$(1)/logs/asap7/$(1)/base/eco_repair.log >> $$@.tmp
 	mv $$@.tmp $$@
 
 # views for the level above, from the routed and extracted level: abstract LEF and one Liberty per corner,
@@ -225,6 +239,11 @@ build/$(1)/$(1).png: build/$(1)/stamps/place.done flow/save_picture.tcl flow/sav
 	  PICTURE_ODB=$$(CURDIR)/$$($(1)_results)/3_6_place_repair_timing.odb PICTURE_BOXES=$$(CURDIR)/build/$(1)/picture.txt
 	$(PYTHON_EXE) flow/save_picture.py build/$(1)/picture.txt $$@
 
+build/$(1)/$(1)_final.png: build/$(1)/stamps/repair.done flow/save_picture.tcl flow/save_picture.py
+	$$(call orfs,$(1)) run RUN_SCRIPT=$$(CURDIR)/flow/save_picture.tcl RUN_LOG_NAME_STEM=picture_final \
+	  PICTURE_ODB=$$(CURDIR)/build/$(1)/signoff/final.odb PICTURE_BOXES=$$(CURDIR)/build/$(1)/picture_final.txt
+	$(PYTHON_EXE) flow/save_picture.py build/$(1)/picture_final.txt $$@
+
 build/$(1)/congestion.txt: build/$(1)/stamps/place.done flow/report_congestion.tcl
 	$$(call orfs,$(1)) run RUN_SCRIPT=$$(CURDIR)/flow/report_congestion.tcl RUN_LOG_NAME_STEM=congestion \
 	  REPORT_ODB=$$(CURDIR)/$$($(1)_results)/3_6_place_repair_timing.odb \
@@ -250,6 +269,8 @@ $(2)-final: build/$(1)/stamps/final.done
 $(2)-final-report: build/$(1)/final.txt
 .PHONY: $(2)-repair
 $(2)-repair: build/$(1)/stamps/repair.done
+.PHONY: $(2)-repair-report
+$(2)-repair-report: build/$(1)/repaired.txt
 .PHONY: $(2)-synth $(2)-floorplan $(2)-global-place $(2)-place $(2)-views $(2)-report $(2)-picture $(2)-floorplan-check
 $(2)-views: build/$(1)/stamps/views.done
 $(2)-synth: build/$(1)/stamps/synth.done
@@ -258,6 +279,8 @@ $(2)-global-place: build/$(1)/stamps/global_place.done
 $(2)-place: build/$(1)/stamps/place.done
 $(2)-report: build/$(1)/placed.txt
 $(2)-picture: build/$(1)/$(1).png
+.PHONY: $(2)-final-picture
+$(2)-final-picture: build/$(1)/$(1)_final.png
 endef
 
 $(eval $(call flow_level,aggregation_slice,slice,constraints/aggregation_slice.flow.sdc,flow/scan_swap.tcl flow/partition_pdn.tcl))
