@@ -96,13 +96,14 @@ if {[info exists ::env(REPORT_LOOP_FROM)] && $::env(REPORT_LOOP_FROM) ne ""} {
   report_checks -path_delay max -from $loop_from -to $loop_to -format full_clock_expanded \
     -fields {fanout capacitance slew} -digits 1
   foreach corner {slow fast} {
-    set setup_path [find_timing_paths -path_delay max -corner $corner -from $loop_from -to $loop_to]
-    set hold_path [find_timing_paths -path_delay min -corner $corner -from $loop_from -to $loop_to]
-    if {![llength $setup_path] || ![llength $hold_path]} {
-      utl::error FLW 411 "no path of the record loop at the $corner corner"
+    # a search frees the path ends of the one before, so each slack is read before the next search
+    foreach {delay name} {max setup min hold} {
+      set paths [find_timing_paths -path_delay $delay -corner $corner -from $loop_from -to $loop_to]
+      if {![llength $paths]} {
+        utl::error FLW 411 "no $name path of the record loop at the $corner corner"
+      }
+      puts [format "FIGURE loop_%s_%s_ps %.1f" $name $corner [get_property [lindex $paths 0] slack]]
     }
-    puts [format "FIGURE loop_setup_%s_ps %.1f" $corner [get_property [lindex $setup_path 0] slack]]
-    puts [format "FIGURE loop_hold_%s_ps %.1f" $corner [get_property [lindex $hold_path 0] slack]]
   }
   puts "\nrecord loop endpoints, worst first"
   report_checks -path_delay max -from $loop_from -to $loop_to -group_path_count 20 -endpoint_path_count 1 \

@@ -37,10 +37,10 @@ FLOW_FINAL_VARS := PRE_FINAL_REPORT_TCL RCX_RULES GDS_ALLOW_EMPTY GDS_FILES GDS_
 ECO_SETUP_MARGIN := 10
 ECO_HOLD_MARGIN := 8
 
-# the formatter goes to sign-off without the repair ECO: its clock leaves along the port edge need a tree
-# built again with smaller clusters, and splitting them in the ECO moved the tree so far that 880 hold
-# buffers followed and detailed routing stalled at 2,930 violations (run formatter-eco-1)
-FLOW_ECO_report_formatter := off
+# A level can skip the repair ECO with FLOW_ECO_<level> := off (its base final database goes to sign-off).
+# The formatter once did: splitting its 64 um clock leaves in the ECO moved the tree so far that 880 hold
+# buffers followed and detailed routing stalled at 2,930 violations (run formatter-eco-1). Its tree is now
+# built with smaller clusters (flow/report_formatter/config.mk), and the ECO runs at every level.
 
 # detailed routing starts only from a global route without overflow and with setup within this of met
 FLOW_ROUTE_WNS_FLOOR_PS := -20
@@ -138,7 +138,8 @@ build/$(1)/grt.txt: build/$(1)/stamps/grt.done flow/report_placed.tcl
 build/$(1)/stamps/route.key: build/$(1)/stamps/grt.key FORCE
 	@$$(call stage_key,$(1),$(FLOW_ROUTE_VARS),--after $$<)
 
-build/$(1)/stamps/route.done: build/$(1)/stamps/route.key build/$(1)/grt.txt
+# (the report gates the route but is no input of it: a new report script doesn't route again)
+build/$(1)/stamps/route.done: build/$(1)/stamps/route.key build/$(1)/stamps/grt.done | build/$(1)/grt.txt
 	awk '$$$$1 == "FIGURE" && $$$$2 == "overflow" && $$$$3 != 0 {print "overflow " $$$$3; bad = 1} \
 	  $$$$1 == "FIGURE" && $$$$2 == "setup_wns_ps" && !seen++ && $$$$3 < $(FLOW_ROUTE_WNS_FLOOR_PS) {print "setup " $$$$3 " ps"; bad = 1} \
 	  END {exit bad}' build/$(1)/grt.txt

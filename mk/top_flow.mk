@@ -4,7 +4,7 @@ ifeq ($(origin flow_level),undefined)
 include mk/flow.mk
 endif
 
-TOP_THREADS := 4
+TOP_THREADS := 8
 FLOW_ARGS_telemetry_loop = NUM_CORES=$(TOP_THREADS)
 TOP_STUBS := build/telemetry_loop/stubs/partitions.v
 PARTITION_RTL := $(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/formatter/*.sv)

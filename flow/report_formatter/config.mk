@@ -36,3 +36,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 
 # scan: four chains on clk
 export SCAN_DOMAINS = clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}}
+
+# clock tree: leaves of at most 20 um and 16 sinks. With the stock clusters one leaf ran 64 um along the
+# port edge and 42 clock pins read up to 133 ps of slew at the typical corner, over the 60 ps limit
+# (run formatter-signoff-1)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_max_diameter 20 -sink_clustering_size 16
