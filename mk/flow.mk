@@ -37,6 +37,9 @@ FLOW_FINAL_VARS := PRE_FINAL_REPORT_TCL RCX_RULES GDS_ALLOW_EMPTY GDS_FILES GDS_
 ECO_SETUP_MARGIN := 10
 ECO_HOLD_MARGIN := 8
 
+# files that a level's own clock-tree hook sources, which its stage key covers too
+FLOW_CTS_FILES_report_formatter := flow/clock_split.tcl flow/clock_attach.tcl
+
 # A level can skip the repair ECO with FLOW_ECO_<level> := off (its base final database goes to sign-off).
 # The formatter once did: splitting its 64 um clock leaves in the ECO moved the tree so far that 880 hold
 # buffers followed and detailed routing stalled at 2,930 violations (run formatter-eco-1). Its tree is now
@@ -103,7 +106,7 @@ build/$(1)/stamps/place.done: build/$(1)/stamps/place.key build/$(1)/stamps/glob
 
 build/$(1)/stamps/cts.key: build/$(1)/stamps/place.key FORCE
 	@$$(call orfs,$(1)) DONT_USE_CELLS='$(FLOW_CTS_DONT_USE)' $(addprefix print-,$(FLOW_CTS_VARS)) \
-	  | $(PYTHON_EXE) flow/stage_key.py --out $$@ --after $$< $(3)
+	  | $(PYTHON_EXE) flow/stage_key.py --out $$@ --after $$< $(3) $(FLOW_CTS_FILES_$(1))
 
 build/$(1)/stamps/cts.done: build/$(1)/stamps/cts.key build/$(1)/stamps/place.done
 	$$(call orfs,$(1)) DONT_USE_CELLS='$(FLOW_CTS_DONT_USE)' do-4_1_cts do-4_cts
@@ -177,7 +180,7 @@ build/$(1)/stamps/timing.done: build/$(1)/stamps/final.done
 # repair, whose database and GDS sign-off reads
 build/$(1)/stamps/repair.key: build/$(1)/stamps/final.key FORCE
 	@printf 'ECO_SETUP_MARGIN: %s\nECO_HOLD_MARGIN: %s\nDONT_USE_CELLS: %s\n$(if $(FLOW_ECO_$(1)),ECO: $(FLOW_ECO_$(1))\n)' \
-	  $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) '$(FLOW_CTS_DONT_USE)' \
+	  $(ECO_SETUP_MARGIN) $(or $(ECO_HOLD_MARGIN_$(1)),$(ECO_HOLD_MARGIN)) '$(FLOW_CTS_DONT_USE)' \
 	  | $(PYTHON_EXE) flow/stage_key.py --out $$@ --after $$< flow/eco_repair.tcl
 
 build/$(1)/stamps/eco.done: build/$(1)/stamps/repair.key build/$(1)/stamps/timing.done
@@ -190,7 +193,7 @@ else
 	  RUN_LOG_NAME_STEM=eco_repair ECO_ODB=$$(CURDIR)/$$($(1)_results)/6_final.odb ECO_SDC=$$(CURDIR)/$(3) \
 	  ECO_SPEF_SLOW=$$(CURDIR)/build/$(1)/eco_timing/parasitics/SS.spef \
 	  ECO_SPEF_FAST=$$(CURDIR)/build/$(1)/eco_timing/parasitics/FF.spef \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_THREADS=$(FLOW_THREADS) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(or $(ECO_HOLD_MARGIN_$(1)),$(ECO_HOLD_MARGIN)) ECO_THREADS=$(FLOW_THREADS) \
 	  ECO_OUT=$$(CURDIR)/build/$(1)/results/asap7/$(1)/repair/6_1_fill.odb
 endif
 	touch $$@

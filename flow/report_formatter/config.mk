@@ -39,5 +39,8 @@ export SCAN_DOMAINS = clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {sc
 
 # clock tree: leaves of at most 20 um and 16 sinks. With the stock clusters one leaf ran 64 um along the
 # port edge and 42 clock pins read up to 133 ps of slew at the typical corner, over the 60 ps limit
-# (run formatter-signoff-1)
+# (run formatter-signoff-1). Smaller clusters alone left that leaf as it was (run formatter-route-2: the
+# gated tree of one slice's buffer has no clusters), so the hook after the tree cuts such leaves.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_max_diameter 20 -sink_clustering_size 16
+export POST_CTS_TCL = $(FLOW_DIR)/report_formatter/post_cts.tcl
+# (mk/flow.mk keys the stage on the files that it sources)
