@@ -43,8 +43,10 @@ proc report_slack {stage} {
 report_slack "before repair"
 
 
-# clock leaves whose sinks see more than this slew at the slow corner, in ps: sign-off holds clock slew to
-# 60 ps at TT
+# register clock leaves whose sinks see more than this slew at the slow corner, in ps: sign-off holds the
+# slew at register clock pins to 60 ps at TT. Nets inside the tree, which drive only buffers, are left as
+# they are: cutting them in the formatter moved so many arrivals that 688 hold buffers followed (run
+# formatter-eco-2).
 set clock_slew_limit 55
 proc slow_clock_leaves {block limit} {
   set leaves {}
@@ -54,14 +56,19 @@ proc slow_clock_leaves {block limit} {
     }
     set driver ""
     set sinks {}
+    set registers 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
       } else {
         lappend sinks $iterm
+        if {[string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+          incr registers
+        }
       }
     }
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || [llength $sinks] < 4} {
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || [llength $sinks] < 4
+        || !$registers} {
       continue
     }
     set worst 0

@@ -37,6 +37,11 @@ FLOW_FINAL_VARS := PRE_FINAL_REPORT_TCL RCX_RULES GDS_ALLOW_EMPTY GDS_FILES GDS_
 ECO_SETUP_MARGIN := 10
 ECO_HOLD_MARGIN := 8
 
+# Rounds of the repair ECO, each on the last one's database and extraction. The formatter's first round
+# left one clock-gate enable 63 ps short and four hold misses up to 20 ps at FF on its own extraction of
+# the rerouted nets (run formatter-eco-3).
+FLOW_ECO_ROUNDS_report_formatter := 2
+
 # files that a level's own clock-tree hook sources, which its stage key covers too
 FLOW_CTS_FILES_report_formatter := flow/clock_split.tcl flow/clock_attach.tcl
 
@@ -144,7 +149,7 @@ build/$(1)/stamps/route.key: build/$(1)/stamps/grt.key FORCE
 # (the report gates the route but is no input of it: a new report script doesn't route again)
 build/$(1)/stamps/route.done: build/$(1)/stamps/route.key build/$(1)/stamps/grt.done | build/$(1)/grt.txt
 	awk '$$$$1 == "FIGURE" && $$$$2 == "overflow" && $$$$3 != 0 {print "overflow " $$$$3; bad = 1} \
-	  $$$$1 == "FIGURE" && $$$$2 == "setup_wns_ps" && !seen++ && $$$$3 < $(FLOW_ROUTE_WNS_FLOOR_PS) {print "setup " $$$$3 " ps"; bad = 1} \
+	  $$$$1 == "FIGURE" && $$$$2 == "setup_wns_ps" && !seen++ && $$$$3 < $(or $(FLOW_ROUTE_WNS_FLOOR_PS_$(1)),$(FLOW_ROUTE_WNS_FLOOR_PS)) {print "setup " $$$$3 " ps"; bad = 1} \
 	  END {exit bad}' build/$(1)/grt.txt
 	$$(call orfs,$(1)) do-5_2_route
 	touch $$@
@@ -179,7 +184,7 @@ build/$(1)/stamps/timing.done: build/$(1)/stamps/final.done
 # repair ECO on the routed database with sign-off's parasitics, then the final stage again as the variant
 # repair, whose database and GDS sign-off reads
 build/$(1)/stamps/repair.key: build/$(1)/stamps/final.key FORCE
-	@printf 'ECO_SETUP_MARGIN: %s\nECO_HOLD_MARGIN: %s\nDONT_USE_CELLS: %s\n$(if $(FLOW_ECO_$(1)),ECO: $(FLOW_ECO_$(1))\n)' \
+	@printf 'ECO_SETUP_MARGIN: %s\nECO_HOLD_MARGIN: %s\nDONT_USE_CELLS: %s\n$(if $(FLOW_ECO_$(1)),ECO: $(FLOW_ECO_$(1))\n)$(if $(FLOW_ECO_ROUNDS_$(1)),ROUNDS: $(FLOW_ECO_ROUNDS_$(1))\n)' \
 	  $(ECO_SETUP_MARGIN) $(or $(ECO_HOLD_MARGIN_$(1)),$(ECO_HOLD_MARGIN)) '$(FLOW_CTS_DONT_USE)' \
 	  | $(PYTHON_EXE) flow/stage_key.py --out $$@ --after $$< flow/eco_repair.tcl
 
@@ -189,12 +194,20 @@ ifeq ($(FLOW_ECO_$(1)),off)
 	cp $$($(1)_results)/6_final.odb build/$(1)/results/asap7/$(1)/repair/6_1_fill.odb
 	cp $$($(1)_results)/6_final.sdc build/$(1)/results/asap7/$(1)/repair/6_1_fill.sdc
 else
-	$$(call orfs,$(1)) DONT_USE_CELLS='$(FLOW_CTS_DONT_USE)' run RUN_SCRIPT=$$(CURDIR)/flow/eco_repair.tcl \
-	  RUN_LOG_NAME_STEM=eco_repair ECO_ODB=$$(CURDIR)/$$($(1)_results)/6_final.odb ECO_SDC=$$(CURDIR)/$(3) \
-	  ECO_SPEF_SLOW=$$(CURDIR)/build/$(1)/eco_timing/parasitics/SS.spef \
-	  ECO_SPEF_FAST=$$(CURDIR)/build/$(1)/eco_timing/parasitics/FF.spef \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(or $(ECO_HOLD_MARGIN_$(1)),$(ECO_HOLD_MARGIN)) ECO_THREADS=$(FLOW_THREADS) \
-	  ECO_OUT=$$(CURDIR)/build/$(1)/results/asap7/$(1)/repair/6_1_fill.odb
+	odb=$$(CURDIR)/$$($(1)_results)/6_final.odb; \
+	slow=$$(CURDIR)/build/$(1)/eco_timing/parasitics/SS.spef; fast=$$(CURDIR)/build/$(1)/eco_timing/parasitics/FF.spef; \
+	rounds=$(or $(FLOW_ECO_ROUNDS_$(1)),1); \
+	for round in $$$$(seq 1 $$$$rounds); do \
+	  out=$$(CURDIR)/build/$(1)/results/asap7/$(1)/repair/6_1_fill.odb; stem=eco_repair; \
+	  if [ $$$$round -lt $$$$rounds ]; then \
+	    out=$$(CURDIR)/build/$(1)/results/asap7/$(1)/repair/eco_$$$$round.odb; stem=eco_repair_$$$$round; \
+	  fi; \
+	  $$(call orfs,$(1)) DONT_USE_CELLS='$(FLOW_CTS_DONT_USE)' run RUN_SCRIPT=$$(CURDIR)/flow/eco_repair.tcl \
+	    RUN_LOG_NAME_STEM=$$$$stem ECO_ODB=$$$$odb ECO_SDC=$$(CURDIR)/$(3) ECO_SPEF_SLOW=$$$$slow ECO_SPEF_FAST=$$$$fast \
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(or $(ECO_HOLD_MARGIN_$(1)),$(ECO_HOLD_MARGIN)) \
+	    ECO_THREADS=$(FLOW_THREADS) ECO_OUT=$$$$out || exit 1; \
+	  odb=$$$$out; slow=$$$${out%.odb}.spef; fast=$$$$slow; \
+	done
 endif
 	touch $$@
 
