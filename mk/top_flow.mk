@@ -24,8 +24,8 @@ $(TOP_STUBS): $(PARTITION_RTL)
 # - the stock hold repair at global route stalled at -60 ps on a shift path between two of the top's own
 #   counters (u_drops.sum[0] to u_evictions.sum[1]) after 790 buffers and ten minutes without a new
 #   iteration (top-route-1), and the partitions' second hold repair after global route stalled on the same
-#   path at -100 ps (top-route-2), so the top keeps the tree stage's 1,051 hold buffers and has no repair
-#   at global route;
+#   path at -100 ps (top-route-2), so the top keeps the tree stage's 1,051 hold buffers and repairs only
+#   slew and setup at global route (flow/telemetry_loop/grt_repair.tcl);
 # - setup at global route misses on scan-in ports far from their slice (scan_in[15] to u_slice3, -76 ps at
 #   the tree), paths that shift at 10 ns in sign-off's shift mode, so detailed routing is let through
 #   down to -100 ps here;

@@ -52,6 +52,5 @@ export GPL_TIMING_DRIVEN = 1
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/telemetry_loop/route_repair.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/telemetry_loop/reset_removal.tcl
 
-# global route: no repair in the first pass. The hold repair at global route, the stock one and the
-# partitions' second one alike, stalled at -60 to -100 ps on a shift path between two of the top's own
-# counters (runs top-route-1 and top-route-2); mk/top_flow.mk gives the reasons.
+# global route: slew and setup repaired, no hold repair in the first pass (mk/top_flow.mk gives the reasons)
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/telemetry_loop/grt_repair.tcl
