@@ -20,18 +20,17 @@ $(TOP_STUBS): $(PARTITION_RTL)
 	  write_verilog -blackboxes -noattr -selected $@.tmp"
 	mv $@.tmp $@
 
-# First pass, taken to GDS however dirty (runs top-route-1 and top-route-2):
+# First pass (runs top-route-1 to top-route-4; the top is still held at global route, -119 ps):
 # - the stock hold repair at global route stalled at -60 ps on a shift path between two of the top's own
 #   counters (u_drops.sum[0] to u_evictions.sum[1]) after 790 buffers and ten minutes without a new
 #   iteration (top-route-1), and the partitions' second hold repair after global route stalled on the same
 #   path at -100 ps (top-route-2), so the top keeps the tree stage's 1,051 hold buffers and repairs only
 #   slew and setup at global route (flow/telemetry_loop/grt_repair.tcl);
-# - setup at global route misses on scan-in ports far from their slice (scan_in[15] to u_slice3, -76 ps at
-#   the tree), paths that shift at 10 ns in sign-off's shift mode, so detailed routing is let through
-#   down to -100 ps here;
+# - setup at global route misses on scan-in ports far from their slice (scan_in[11] to u_slice2, -119 ps),
+#   paths that shift at 10 ns in sign-off's shift mode but that the flow times at the functional clock;
+#   detailed routing waits for the stock floor all the same;
 # - the repair ECO is left out until those two are mended.
 FLOW_GRT_MARGIN_telemetry_loop := SKIP_INCREMENTAL_REPAIR=1
-FLOW_ROUTE_WNS_FLOOR_PS_telemetry_loop := -100
 FLOW_ECO_telemetry_loop := off
 
 ifndef telemetry_loop_results

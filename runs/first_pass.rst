@@ -28,7 +28,7 @@ Runs, in order
    * - slice-signoff-3
      - aggregation_slice
      - whole ``signoff run`` on the slice-eco-2 database
-     - see below
+     - SIGNOFF PASS, 28 checks; setup +20.2 ps, hold +14.2 ps, clock slew 29.8 ps at TT, IR 0.60% (VDD) and 0.72% (VSS) at the planned feed points, power 29.3 mW at TT
    * - formatter-route-2
      - report_formatter
      - clock tree with clusters of at most 20 um and 16 sinks, to GDS
@@ -52,15 +52,23 @@ Runs, in order
    * - formatter-signoff-2
      - report_formatter
      - whole ``signoff run`` on the formatter-eco-4 database
-     - see below
+     - 24 checks pass; slack, electrical and gatesim fail (listed below); clock slew 52.2 ps at TT, IR 0.87% and 0.80%, power 37.7 mW, DRC, LVS and routing clean
    * - top-route-1
      - telemetry_loop
-     - synthesis to GDS with the partitions' views of slice-eco-2 and formatter-eco-4, 8 threads
-     - see below
-   * - top-signoff-1
+     - synthesis to global route with the views of slice-eco-2 and formatter-eco-4, 8 threads
+     - placement -67 ps, tree -76 ps (scan-in ports) with 1,051 hold buffers; the stock hold repair at global route stalled at -60 ps after 790 buffers and was stopped
+   * - top-route-2
      - telemetry_loop
-     - whole ``signoff run``
-     - see below
+     - global route, stock repair skipped, the partitions' repair after it
+     - its hold repair stalled on the same path at -100 ps; stopped
+   * - top-route-3
+     - telemetry_loop
+     - global route with no repair
+     - setup -205 ps: unbuffered configuration nets round the slices reach 1.9 ns of slew at the slices' pins
+   * - top-route-4
+     - telemetry_loop
+     - global route with slew and setup repair, no hold repair
+     - no overflow; setup -119.0 ps at SS, on scan-in ports only among the worst three; hold -99.7 ps at FF; held back from detailed routing
 
 Areas and utilization
 ---------------------
@@ -106,3 +114,58 @@ Formatter misses after the ECO
 
 - Setup, 63.7 ps short at SS on three clock-gate enables (``cfg_tpl_valid`` to ``u_packer.g_staging[15].u_word_gate.u_icg/ENA``). The ECO's ``repair_design`` ran with the cell list of the hold repair, which allows the HB delay cells, and put ``HB1xp67`` cells on long wires as repeaters (``wire9331`` to ``wire9335``): one of them takes 127 ps at 243 ps of slew on this path. The same cells break the slew limit on 4 pins and the capacitance limit on one. The fix is to bar the HB cells in the ECO's ``repair_design`` and setup repair and free them for the hold repair only; it changes the ECO of every level, and was not run in this pass.
 - Hold, 14.6 ps short at SS and 4.7 ps at FF on one input port path (``ev3_data[111]`` to ``g_slice[3].u_buffer.skid_q[111]``), whose capture clock arrives 55 ps after the port's reference register; the second round's hold buffers on that path lost their margin once rerouted.
+
+Top level
+---------
+
+The top is placed with the partitions' abstracts and timing views, its tree is built against the insertion delay that the views state (211 to 254 ps for the slice at SS), and it is routed globally with no overflow (run top-route-4). It is held back from detailed routing:
+
+- Hold, -99.7 ps at FF, between the top's own registers (``u_drops.sum[0]`` to ``u_evictions.sum[1]``, ``u_reports.pulse_held[3]``, ``g_builder[1].u_builder.ready``), on functional and shift paths alike. The tree builder matched the partitions' insertion delay with chains of up to 13 delay buffers ahead of the top's registers: insertion 620 ps at SS and 395 ps at FF, with 113.6 ps of skew at SS and 87.4 ps at FF among the top's registers (``scripts/clock_report`` on the tree database). The stock hold repair stalls on these paths. The plan's trunk up the channel between slices 1 and 2, balanced against each partition's insertion delay, is not built yet; that is the fix.
+- Setup, -119.0 ps at SS, on scan-in ports far from the slices that they feed (``scan_in[11]`` to ``u_slice2/scan_in[1]``, 389 ps of slew at the slice's pin). These paths shift at 10 ns in sign-off's shift mode, but the flow times them at the functional clock. The scan ports belong beside the channel of the slice that they feed.
+
+At the tree, the partitions' clock pins lie from -43.8 to +18.9 ps of the top registers' mean at SS. The placed top passes the scan shift simulation of its chains and the channel check (widest channel 9.91 um, limit 10 um); its SLVT share is 6.1%.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - aggregation_slice (repaired)
+     - report_formatter (repaired)
+     - telemetry_loop (placed, tree)
+   * - scan shift through every chain
+     - pass
+     - pass
+     - pass (placed)
+   * - utilization (56%, 5 points)
+     - 64.5%, fail
+     - 63.7%, fail
+     - 74.1%, partitions counted as macros
+   * - SLVT share (at most 28%)
+     - 11.4%
+     - 3.3%
+     - 6.1%
+   * - channels (at most 10 um)
+     -
+     -
+     - 9.86 to 9.91 um, pass
+   * - insertion / skew at SS
+     - 255.4 / 32.5 ps
+     - 364.2 / 97.1 ps
+     - 620.3 / 113.6 ps
+   * - insertion / skew at FF
+     - 161.2 / 34.1 ps
+     - 239.2 / 77.4 ps
+     - 395.1 / 87.4 ps
+   * - macro clocks from the register mean, SS
+     - +12.0 to +29.5 ps, pass
+     - -32.3 to +32.6 ps, fail
+     -
+   * - hold buffers (by name)
+     - 4,093
+     - 5,290
+     - 1,051 (tree stage)
+
+Flat timing across the hierarchy was not run: the top has no routed netlist or parasitics yet.

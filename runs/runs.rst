@@ -96,3 +96,33 @@ Each row is one flow run that decided something. Slack is at SS with 30 ps of se
      - 0
      - 28,856 cells, 63.8% of the core
      - :doc:`slice_signoff_1`
+   * - slice-signoff-3
+     - aggregation_slice
+     - routed, repair ECO, GDS, whole sign-off run (SIGNOFF PASS)
+     - +20.2 (sign-off)
+     - 0
+     - +14.2 (sign-off)
+     - 0 (global route)
+     - 0
+     - 4,875.1, 64.5%
+     - :doc:`first_pass`
+   * - formatter-signoff-2
+     - report_formatter
+     - routed, two ECO rounds, GDS, whole sign-off run
+     - -63.7 (sign-off)
+     - not read
+     - -14.6 (SS, sign-off)
+     - 0 (global route)
+     - 0
+     - 4,657.1, 63.7%
+     - :doc:`first_pass`
+   * - top-route-4
+     - telemetry_loop
+     - global route, slew and setup repair, held back from detailed routing
+     - -119.0
+     - -617.2
+     - -99.7 (FF)
+     - 0 (global route)
+     - none
+     - 1,301.1
+     - :doc:`first_pass`

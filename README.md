@@ -8,24 +8,36 @@ The specification is in `doc/` (start at `doc/specification.rst`; ports, formats
 
 ## Status
 
-Not signed off. The RTL, the reference models, both testbenches and the two Murphi models are complete at full size. Every level is synthesized and placed with all 43 macros and meets setup at placement. The slice is routed to GDS, and its first whole `signoff run` passes 25 of 29 checks, DRC and LVS among them (runs/slice_signoff_1.rst). The formatter is routed with no violations but has no GDS yet, and the top has no clock tree. Figures come from commit a2f3ba0 and the runs named in `runs/runs.rst`.
+**aggregation_slice: signed off** (`SIGNOFF PASS`, 28 checks, run slice-signoff-3). **report_formatter: not signed off** (24 checks pass; slack, electrical and gatesim fail, each listed in `signoff/pending`, run formatter-signoff-2). **telemetry_loop: not signed off**: placed, clock tree built and globally routed with no overflow, but held back from detailed routing at -119 ps of setup on scan-in port paths and -100 ps of hold between its own registers (run top-route-4), so it has no GDS and no whole sign-off run yet.
+
+The RTL is frozen at commit 2294368, the last commit that changed `rtl/`: a later RTL change needs a reason from a report, a review or a failing test. Coverage is at or above 90% of lines and branches at every level and is part of CI. Figures below come from the runs of `runs/first_pass.rst`, made with the flow of commit b36c9f7 for the partitions and of commit 6086151 for the top; `runs/signoff.csv` holds the recorded sign-off figures.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Event latency, slice bench | at most 6 cycles | 6 | signoff bench, aggregation_slice |
-| Reports per cycle, top workload | 4.0 | 4.0 | signoff bench, telemetry_loop |
-| Mutants caught, all / control | 85% / 70% | slice 30/30, 20/20; formatter 29/30, 20/20; top 30/30, 18/20 | signoff mutants |
-| Coverage, lines / branches | 90% / 90% | slice 100 / 100; formatter 100 / 100; top 99.8 / 98.9 | signoff coverage (not yet in CI) |
-| Setup at SS, 1.111 ns, 5% OCV, 30 ps | slack >= 0 | slice routed +21.9 ps (sign-off); formatter routed -14.4 ps (flow timer); top placed +55.5 ps | runs/ |
-| Hold at SS and FF, 8 ps | slack >= 0 | slice routed -1.6 ps at FF on one macro write enable (sign-off); formatter routed +1.3 ps (flow timer) | runs/ |
-| Record loop, kept for the ECO | 50 ps | slice routed +57.8 ps (flow timer) | runs/slice_signoff_1.rst |
-| Utilization, partitions | 56% | slice 58.3% placed (61.5% routed, signoff's count with taps), formatter 58.5% placed | flow reports, signoff placement |
-| SLVT share of cells | at most 28% | slice 12.3%, formatter 3.7%, top 5.1% | flow placement report |
-| Top channels | at most 10 um | 9.86 to 9.91 um | scripts/level_figures |
-| Static IR drop, slice | 1% | 0.92% fed over every M6 strap; at the planned feed points VDD 0.97%, VSS 1.06% | runs/slice_signoff_1.rst |
-| DRC, LVS, routing, slice | clean | pass, no router violations | signoff, slice |
+| Reports per cycle, top workload | 4.0 | 4.0 | signoff bench, report_formatter |
+| Mutants caught, all / control | 85% / 70% | pass at every level | signoff mutants |
+| Coverage, lines / branches | 90% / 90% | slice 100 / 100; formatter 100 / 100; top 99.8 / 98.9 | signoff coverage, in CI |
+| Setup at SS, 1.111 ns, 5% OCV, 30 ps | slack >= 0 | slice +20.2 ps; formatter -63.7 ps (3 endpoints); top -119 ps at global route (scan-in ports) | signoff slack; flow report at global route |
+| Hold at every corner | slack >= 0 | slice +14.2 ps; formatter -14.6 ps (1 endpoint); top -99.7 ps at global route | signoff slack; flow report |
+| Record loop, kept for the ECO | 50 ps | +51.5 ps at SS after the repair ECO, hold +14.4 ps at FF | flow report of the repaired slice |
+| Clock slew at TT | 60 ps | slice 29.8 ps, formatter 52.2 ps | signoff clocks |
+| Utilization, partitions | 56% | placed 58.3% (slice), 58.4% (formatter); routed 64.5% and 63.7% | scripts/level_figures, flow reports |
+| SLVT share of cells | at most 28% | slice 11.4%, formatter 3.3%, top 5.9% | scripts/level_figures, flow report |
+| Static IR drop at the planned feed points | 1% | slice VDD 0.60%, VSS 0.72%; formatter VDD 0.87%, VSS 0.80% | signoff ir |
+| Power at TT | | slice 29.3 mW, formatter 37.7 mW | signoff power |
+| DRC, LVS, routing | clean | slice and formatter pass, no router violation | signoff |
+| Scan shift through every chain | passes | slice and formatter pass on the repaired databases | scripts/scan_shift_check |
 
-Open items, each in `signoff/pending` or below: the slice's hold miss of 1.6 ps (for the scripted ECO stage), the missing port buffer on `scan_out[0]` (fixed in the stitcher, not yet rerun), the silence run's gate-level time-out, the slice's VSS drop at the planned feed points, the formatter's GDS, its input-port timing and its clock tree, the top's clock tree, routing and sign-off, macro read clocks up to 33 ps after their registers' mean (the project's bound is 30 ps), flat timing across the hierarchy, the record of figures in `runs/signoff.csv`, RTL freeze, and the functional ECO.
+Open items, each in `signoff/pending` or below:
+
+- The formatter's setup miss (63.7 ps on three clock-gate enables) and its slew and capacitance misses come from the repair ECO, whose `repair_design` used the HB delay cells as wire repeaters. The fix, HB cells barred outside the hold repair, changes the ECO of every level and has not been run.
+- The formatter's gate-level simulation fails 5 of 9 runs from random starts on the header checksum, on the synthesized and the final netlist alike; RTL runs and equivalence pass. The likely cause is in the bench (packets to collectors whose templates are never written; templates are undefined until written), not yet confirmed.
+- The formatter's hold miss of 14.6 ps on one input port path, its macro clocks up to 32.6 ps from the register mean (the project's bound is 30 ps), and a register skew of 97 ps at SS.
+- Utilization: both partitions are placed above 56%. Cores of 11,481 um2 (slice) and 15,946 um2 (formatter) give 56% at placement.
+- The top: its tree puts a chain of 13 delay buffers ahead of its own registers to match the partitions' insertion delay, and its own registers then miss hold by up to 100 ps; the stock hold repair stalls on them. Scan-in ports lie far from the slices that they feed. Detailed routing, GDS, the whole sign-off run and flat timing across the hierarchy wait for both.
+- Hold buffers: 4,093 in the slice and 5,290 in the formatter, counted by name in the repaired databases (design review R10).
+- The functional ECO has not started.
 
 ## Build and test
 
@@ -33,9 +45,9 @@ The test command, which CI runs on a clean checkout:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` at every level, the project's own checks (the slice at 128 and 512 sets and the four-state reset simulation), the slice's flow through global placement with its constraint, endpoint, macro and supply gate, `signoff run --early` at every level and the floorplan check.
+It runs `signoff run --only lock,design,bench,coverage,mutants` at every level, the project's own checks (the slice at 128 and 512 sets and the four-state reset simulation), the slice's flow through global placement with its constraint, endpoint, macro and supply gate, `signoff run --early` at every level and the floorplan check.
 
-Other targets: `make slice-place`, `formatter-place` and `top-place` (and `-synth`, `-floorplan`, `-global-place`, `-cts`, `-report`, `-picture`) run the flow level by level; `make model` runs the Murphi models (outside CI); `make own-layout-checks` runs the scan shift simulation, the level figures and the clock report on the flow's databases.
+`make signoff` rebuilds every level from a clean checkout through the repair ECO to GDS, runs the whole `signoff run` at each level (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), and then the project's own checks on the layouts (`make own-layout-checks`: scan shift through every chain, utilization and SLVT share, channel widths, clock skew, insertion delay and macro clock offsets, and flat timing across the hierarchy at SS and FF). Each stage is redone when the content of its inputs changes. Other targets: `make slice-place`, `formatter-place` and `top-place` (and `-synth`, `-floorplan`, `-global-place`, `-cts`, `-grt`, `-route`, `-final`, `-repair`, `-views`, `-report`, `-repair-report`, `-picture`, `-final-picture`) run the flow level by level; `make model` runs the Murphi models (outside CI).
 
 Tools that the project needs and that the machine provides: the `signoff` command (the project's sign-off), Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), OpenSTA, Verilator, Icarus Verilog, KLayout and Rumur. `.ci/run` installs the Debian packages that the checks use beyond these.
 
