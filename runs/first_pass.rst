@@ -169,3 +169,10 @@ Own checks
      - 1,051 (tree stage)
 
 Flat timing across the hierarchy was not run: the top has no routed netlist or parasitics yet.
+
+Formatter gate-level simulation
+-------------------------------
+
+In formatter-signoff-2, 5 of the 9 top-bench runs failed at gate level, on the synthesized and the final netlist alike, from every random start of the registers and memories and never from all ones: the header checksum disagreed (loopback, cycle 3989, collector 3: expected 5071, got d51d). The same runs passed on RTL, and equivalence passed. The formatter keeps each template row's sum in the row's unsent low bits, written with the row. A row never written since power-up holds random words and a random sum, which disagree; all-ones words and sum both count as zero in ones' complement, and agree. These runs send packets to collectors whose templates they never write, and the specification leaves such templates undefined (*Telemetry loop interface*, Templates), so the header checksum of such a packet is undefined as well, and the checker was wrong to judge it.
+
+The checker now judges the header checksum once the collector's template row has been written at least once, and not for a header that may still carry a row never written (a first write not yet settled). The template comparison is unchanged. With that checker, ``signoff run signoff/report_formatter.toml --only bench,gatesim`` passed every gate-level run on both netlists (run formatter-gatesim-1), and the benches, coverage and mutants of the formatter and the top were run again (runs formatter-function-1 and top-function-1).

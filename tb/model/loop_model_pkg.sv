@@ -276,6 +276,10 @@ package loop_model_pkg;
     bit           template_known [64];
     logic [511:0] template_old [64];
     bit           template_old_known [64];
+    // a row never written since power-up holds undefined words and an undefined stored sum, so its
+    // header checksum is undefined too (Telemetry loop interface, Templates); any write defines both
+    bit           template_written [64];
+    bit           template_old_written [64];
     longint       template_settle [64];
     logic [31:0]  staging [16];
     int           staging_collector [16];
@@ -291,6 +295,8 @@ package loop_model_pkg;
         template_known[c] = 0;
         template_old[c] = '0;
         template_old_known[c] = 0;
+        template_written[c] = 0;
+        template_old_written[c] = 0;
         template_settle[c] = 0;
       end
       for (int k = 0; k < 16; k++) begin
@@ -357,6 +363,8 @@ package loop_model_pkg;
         complete = 1;
         template_old[collector] = template[collector];
         template_old_known[collector] = template_known[collector];
+        template_old_written[collector] = template_written[collector];
+        template_written[collector] = 1;
         for (int k = 0; k < 16; k++) begin
           template[collector][32 * k +: 32] = staging[k];
           if (staging_collector[k] != int'(collector)) complete = 0;
@@ -418,7 +426,8 @@ package loop_model_pkg;
       end
       packet_sizes[count]++;
       if (data[25:16] != 0) fail(cycle, $sformatf("header reserved bits %03h, expected 0", data[25:16]));
-      if (header_checksum(data) != data[15:0]) begin
+      if (template_written[collector] && !(cycle < template_settle[collector] && !template_old_written[collector])
+          && header_checksum(data) != data[15:0]) begin
         fail(cycle, $sformatf("header checksum: expected %04h got %04h (collector %0d)", header_checksum(data),
                               data[15:0], collector));
       end
