@@ -53,6 +53,10 @@ Runs, in order
      - report_formatter
      - whole ``signoff run`` on the formatter-eco-4 database
      - 24 checks pass; slack, electrical and gatesim fail (listed below); clock slew 52.2 ps at TT, IR 0.87% and 0.80%, power 37.7 mW, DRC, LVS and routing clean
+   * - formatter-signoff-3
+     - report_formatter
+     - whole ``signoff run`` on the same database, after the checker's fix (see the last section)
+     - SIGNOFF OPEN: 25 checks pass, gate-level simulation 18 of 18 among them; slack and electrical fail as in formatter-signoff-2 and are listed in signoff/pending
    * - top-route-1
      - telemetry_loop
      - synthesis to global route with the views of slice-eco-2 and formatter-eco-4, 8 threads
@@ -176,3 +180,7 @@ Formatter gate-level simulation
 In formatter-signoff-2, 5 of the 9 top-bench runs failed at gate level, on the synthesized and the final netlist alike, from every random start of the registers and memories and never from all ones: the header checksum disagreed (loopback, cycle 3989, collector 3: expected 5071, got d51d). The same runs passed on RTL, and equivalence passed. The formatter keeps each template row's sum in the row's unsent low bits, written with the row. A row never written since power-up holds random words and a random sum, which disagree; all-ones words and sum both count as zero in ones' complement, and agree. These runs send packets to collectors whose templates they never write, and the specification leaves such templates undefined (*Telemetry loop interface*, Templates), so the header checksum of such a packet is undefined as well, and the checker was wrong to judge it.
 
 The checker now judges the header checksum once the collector's template row has been written at least once, and not for a header that may still carry a row never written (a first write not yet settled). The template comparison is unchanged. With that checker, ``signoff run signoff/report_formatter.toml --only bench,gatesim`` passed every gate-level run on both netlists (run formatter-gatesim-1), and the benches, coverage and mutants of the formatter and the top were run again (runs formatter-function-1 and top-function-1).
+
+A whole run on the same database after the fix (formatter-signoff-3) passed 25 checks and left slack and electrical open, both listed in signoff/pending: ``SIGNOFF OPEN``.
+
+The top's tree was also built once with ``-balance_levels`` (run top-cts-2): this OpenROAD reports the flag obsolete (CTS-0132), and the tree and the global route came out as in top-route-4.

@@ -8,7 +8,7 @@ The specification is in `doc/` (start at `doc/specification.rst`; ports, formats
 
 ## Status
 
-**aggregation_slice: signed off** (`SIGNOFF PASS`, 28 checks, run slice-signoff-3). **report_formatter: not signed off** (24 checks pass; slack, electrical and gatesim fail in run formatter-signoff-2; gatesim passes since the checker's fix, run formatter-gatesim-1, and slack and electrical are listed in `signoff/pending`). **telemetry_loop: not signed off**: placed, clock tree built and globally routed with no overflow, but held back from detailed routing at -119 ps of setup on scan-in port paths and -100 ps of hold between its own registers (run top-route-4), so it has no GDS and no whole sign-off run yet.
+**aggregation_slice: signed off** (`SIGNOFF PASS`, 28 checks, run slice-signoff-3). **report_formatter: not signed off** (`SIGNOFF OPEN`, run formatter-signoff-3: 25 checks pass, gate-level simulation among them; slack and electrical fail and are listed in `signoff/pending`). **telemetry_loop: not signed off**: placed, clock tree built and globally routed with no overflow, but held back from detailed routing at -119 ps of setup on scan-in port paths and -100 ps of hold between its own registers (run top-route-4), so it has no GDS and no whole sign-off run yet.
 
 The RTL is frozen at commit 2294368, the last commit that changed `rtl/`: a later RTL change needs a reason from a report, a review or a failing test. Coverage is at or above 90% of lines and branches at every level and is part of CI. Figures below come from the runs of `runs/first_pass.rst`, made with the flow of commit b36c9f7 for the partitions and of commit 6086151 for the top; `runs/signoff.csv` holds the recorded sign-off figures.
 
@@ -32,7 +32,7 @@ The RTL is frozen at commit 2294368, the last commit that changed `rtl/`: a late
 Open items, each in `signoff/pending` or below:
 
 - The formatter's setup miss (63.7 ps on three clock-gate enables) and its slew and capacitance misses come from the repair ECO, whose `repair_design` used the HB delay cells as wire repeaters. The fix, HB cells barred outside the hold repair, changes the ECO of every level and has not been run.
-- The formatter's gate-level simulation failed 5 of 9 runs from random starts on the header checksum (run formatter-signoff-2). The checker judged the checksum of template rows never written, which the specification leaves undefined: the formatter stores each row's sum beside its words when the row is written, so a row never written holds words and sum that disagree, while all-ones contents agree in ones' complement. The checker now judges the checksum once the row has been written, and the gate-level runs pass on both netlists (run formatter-gatesim-1).
+- The formatter's gate-level simulation failed 5 of 9 runs from random starts on the header checksum (run formatter-signoff-2). The checker judged the checksum of template rows never written, which the specification leaves undefined: the formatter stores each row's sum beside its words when the row is written, so a row never written holds words and sum that disagree, while all-ones contents agree in ones' complement. The checker now judges the checksum once the row has been written, and the gate-level runs pass on both netlists (runs formatter-gatesim-1 and formatter-signoff-3).
 - The formatter's hold miss of 14.6 ps on one input port path, its macro clocks up to 32.6 ps from the register mean (the project's bound is 30 ps), and a register skew of 97 ps at SS.
 - Utilization: both partitions are placed above 56%. Cores of 11,481 um2 (slice) and 15,946 um2 (formatter) give 56% at placement.
 - The top: its tree puts a chain of 13 delay buffers ahead of its own registers to match the partitions' insertion delay, and its own registers then miss hold by up to 100 ps; the stock hold repair stalls on them. Scan-in ports lie far from the slices that they feed. Detailed routing, GDS, the whole sign-off run and flat timing across the hierarchy wait for both.
