@@ -195,9 +195,19 @@ foreach leaf $leaves {
   utl::info FLW 513 "[$net getName] ([format %.0f $worst] ps) cut into [llength $chunks] groups"
 }
 utl::info FLW 514 "$split clock buffers added"
+# the HB delay cells serve the hold repair only: as repeaters on long wires they took 127 ps at 243 ps of
+# slew and broke the slew and capacitance limits (run formatter-signoff-2)
+set delay_cells [get_lib_cells -quiet HB*_ASAP7*]
+if {![llength $delay_cells]} {
+  utl::error FLW 515 "no HB delay cells in the libraries"
+}
+set_dont_use $delay_cells
 repair_design -slew_margin 10 -cap_margin 10
+unset_dont_use $delay_cells
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+set_dont_use $delay_cells
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+unset_dont_use $delay_cells
 
 # legalize new and resized cells only
 set locked {}

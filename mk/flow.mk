@@ -57,7 +57,10 @@ FLOW_ROUTE_WNS_FLOOR_PS := -20
 # Routing then cost up to 12 ps of hold at the regfiles' write pins, which need 50 ps of hold.
 FLOW_GRT_MARGIN_aggregation_slice := SETUP_SLACK_MARGIN=50 HOLD_SLACK_MARGIN=20
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+# one ORFS step at a time: under make -j the steps named in one call ran side by side, and the formatter's
+# GDS was streamed from the DEF of the run before while the final report wrote the new one (run
+# formatter-signoff-4: 3,042 wires and 308 cells missing from the GDS)
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/build/$(1) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS_$(1))
 stage_key = $(call orfs,$(1)) $(addprefix print-,$(2)) | $(PYTHON_EXE) flow/stage_key.py --out $@ $(3)
 

@@ -184,3 +184,38 @@ The checker now judges the header checksum once the collector's template row has
 A whole run on the same database after the fix (formatter-signoff-3) passed 25 checks and left slack and electrical open, both listed in signoff/pending: ``SIGNOFF OPEN``.
 
 The top's tree was also built once with ``-balance_levels`` (run top-cts-2): this OpenROAD reports the flag obsolete (CTS-0132), and the tree and the global route came out as in top-route-4.
+
+Repair ECO with the HB cells barred
+-----------------------------------
+
+The ECO's ``repair_design`` and setup repair now run with the HB delay cells barred, and the hold repair alone may use them. Both partitions were repaired again from their routed databases (the flow before the ECO unchanged):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What ran
+     - Result
+   * - slice-eco-3
+     - one round
+     - 4 slew buffers, 2 hold buffers, 12 nets rerouted, no router violation; setup +27.0 ps (SS), hold +14.2 ps (FF) on the ECO's own extraction
+   * - slice-signoff-4
+     - whole ``signoff run``
+     - SIGNOFF PASS, 28 checks; setup +39.0 ps, hold +14.2 ps, power 29.3 mW at TT
+   * - formatter-eco-5
+     - first round
+     - 3 leaves cut (5 buffers), 16 slew buffers, 80 hold buffers, no router violation; setup +12.2 ps (SS), hold -19.6 ps (FF)
+   * - formatter-eco-6
+     - second round
+     - 14 hold buffers, 2 slew buffers, no router violation; setup +13.3 ps (SS), hold +7.9 ps (FF)
+   * - formatter-signoff-4
+     - whole ``signoff run``
+     - slack and electrical pass; DRC and LVS failed on a GDS streamed from the DEF of the run before: the repaired level's final report and GDS steps had run side by side under ``make -j2`` (3,042 wires and 308 cells missing from the GDS). The GDS was streamed again, and the flow now runs one ORFS step at a time.
+   * - formatter-signoff-5
+     - whole ``signoff run`` with the GDS streamed again
+     - every check passes; the run fails only on the three pending rows under which nothing fails any more, which were removed
+   * - formatter-signoff-6
+     - whole ``signoff run``
+     - FMTVERDICT
+
+The repaired slice has 4,876.0 um2 of cells (64.6%) and the formatter 4,656.2 um2 (63.6%), from the flow's report of each repaired database. The own clock report, scan shift and level figures of the formatter above are from the database of formatter-signoff-2 and were not run again on this one.

@@ -1,27 +1,27 @@
 name,figure,value
 aggregation_slice-base,bench_event_latency_cycles,6
-aggregation_slice-base,cell_area_um2,4782.24
+aggregation_slice-base,cell_area_um2,4783.17
 aggregation_slice-base,core_area_um2,11034.1
 aggregation_slice-base,die_area_um2,11494.9
 aggregation_slice-base,excepted_endpoints,0
 aggregation_slice-base,exceptions,4
-aggregation_slice-base,hold_slack_ns,0.014236
+aggregation_slice-base,hold_slack_ns,0.014237
 aggregation_slice-base,period_ns,1.111
-aggregation_slice-base,power_mw,29.2903
-aggregation_slice-base,setup_slack_ns,0.020158
+aggregation_slice-base,power_mw,29.2906
+aggregation_slice-base,setup_slack_ns,0.03903
 aggregation_slice-base,synth_cells,28606
 aggregation_slice-base,timed_endpoints,21240
-aggregation_slice-base,wire_length_um,187327
+aggregation_slice-base,wire_length_um,187331
 report_formatter-base,bench_reports_per_cycle,4
-report_formatter-base,cell_area_um2,4571.56
+report_formatter-base,cell_area_um2,4570.71
 report_formatter-base,core_area_um2,15285.7
 report_formatter-base,die_area_um2,16018.4
 report_formatter-base,excepted_endpoints,0
 report_formatter-base,exceptions,4
-report_formatter-base,hold_slack_ns,-0.014646
+report_formatter-base,hold_slack_ns,0.00772
 report_formatter-base,period_ns,1.111
-report_formatter-base,power_mw,37.6591
-report_formatter-base,setup_slack_ns,-0.06373
+report_formatter-base,power_mw,37.6595
+report_formatter-base,setup_slack_ns,0.012142
 report_formatter-base,synth_cells,20247
 report_formatter-base,timed_endpoints,28326
-report_formatter-base,wire_length_um,271808
+report_formatter-base,wire_length_um,271867
