@@ -1,7 +1,7 @@
 First full pass: every level to GDS and a whole sign-off run
 ============================================================
 
-Every level was rebuilt from an empty build folder with the flow of commit bf68daa and the later flow commits named below: synthesis, floorplan, placement, scan, clock tree, global and detailed routing, fill, the final stage and GDS, sign-off's timing of the routed level, the repair ECO on that database with sign-off's parasitics, the final stage and GDS again on the repaired database, and the timing views for the level above, one corner to a session. Each level then had a whole ``signoff run ... --record``. The RTL is that of commit 2294368 at every level.
+Every level was rebuilt from an empty build folder with the flow of commit bf68daa and the later flow commits named below: synthesis, floorplan, placement, scan, clock tree, global and detailed routing, fill, the final stage and GDS, sign-off's timing of the routed level, the repair ECO on that database with sign-off's parasitics, the final stage and GDS again on the repaired database, and the timing views for the level above, one corner to a session. Each level then had a whole ``signoff run ... --record``. The RTL is that of commit 2294368 at every level. The partitions' last repair is that of commit 4bea84e (last section).
 
 Runs, in order
 --------------
@@ -216,6 +216,6 @@ The ECO's ``repair_design`` and setup repair now run with the HB delay cells bar
      - every check passes; the run fails only on the three pending rows under which nothing fails any more, which were removed
    * - formatter-signoff-6
      - whole ``signoff run``
-     - FMTVERDICT
+     - SIGNOFF PASS, 27 checks; setup +12.1 ps, hold +7.7 ps, clock slew 49.3 ps at TT, IR 0.87% (VDD) and 0.80% (VSS), power 37.7 mW at TT
 
 The repaired slice has 4,876.0 um2 of cells (64.6%) and the formatter 4,656.2 um2 (63.6%), from the flow's report of each repaired database. The own clock report, scan shift and level figures of the formatter above are from the database of formatter-signoff-2 and were not run again on this one.

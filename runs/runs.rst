@@ -126,3 +126,23 @@ Each row is one flow run that decided something. Slack is at SS with 30 ps of se
      - none
      - 1,301.1
      - :doc:`first_pass`
+   * - slice-signoff-4
+     - aggregation_slice
+     - repair ECO with the HB cells barred, GDS, whole sign-off run (SIGNOFF PASS)
+     - +39.0 (sign-off)
+     - 0
+     - +14.2 (sign-off)
+     - 0 (global route)
+     - 0
+     - 4,876.0, 64.6%
+     - :doc:`first_pass`
+   * - formatter-signoff-6
+     - report_formatter
+     - two ECO rounds with the HB cells barred, GDS, whole sign-off run (SIGNOFF PASS)
+     - +12.1 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0 (global route)
+     - 0
+     - 4,656.2, 63.6%
+     - :doc:`first_pass`
