@@ -104,7 +104,7 @@ Placed figures are from the flow's placement report (cells without taps, macros 
      - 4,657.1, 63.7%
      - 15,945.5
 
-Both partitions are placed above the planned 56%: the outlines were sized from the first synthesis, and scan, the clock tree and repair added area since. At the present core-to-die margin (1.08 um on each side), 56% gives a slice die of about 11,960 um2 (now 11,495) and a formatter die of about 16,710 um2 (now 16,018). Taps, the tree, hold buffers and the ECO add 6 points between placement and the routed database at both partitions.
+Both partitions are placed above the planned 56%: the outlines were sized from the first synthesis, and scan, the clock tree and repair added area since. At the present aspect ratios and core-to-die margin (1.08 um on each side), 56% gives a slice die of about 11,951 um2 (now 11,495) and a formatter die of about 16,694 um2 (now 16,018). Taps, the tree, hold buffers and the ECO add 6 points between placement and the routed database at both partitions.
 
 Formatter clock tree
 --------------------
