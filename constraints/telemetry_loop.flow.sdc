@@ -67,6 +67,16 @@ set_input_delay {*}$apb -min 0 [get_ports {scan_in[1]}]
 set_output_delay {*}$apb -max 500 [get_ports {scan_out[1]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[1]}]
 
+# Setup at the functional clock is not checked on the scan ports. The specification budgets them at 4 ns in
+# shift mode only, where telemetry_loop.shift.sdc times them at the shift clock. Outside shift, scan_en is
+# 0: scan_in then reaches only scan-data pins that the scan multiplexers deselect, and scan_out shows only
+# a chain's last register, which the RTL ties low. scripts/scan_capture_check proves the first on the
+# netlist (with scan_en at 0, no register and no partition input other than scan_in depends on scan_in).
+# Hold stays checked, so the shift paths from and to the ports keep their hold repair. At the top the ports
+# stand on the west edge as planned, up to 500 um of channel from the slices' scan pins.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
 # scan_en and test_mode are left free here, so that the flow repairs both the functional and the shift
 # paths. They reach registers of both clocks, so the mode files hold them by case analysis and set their
 # budgets there.

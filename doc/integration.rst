@@ -103,13 +103,18 @@ A budget is the delay outside the block, from the clock edge to an input or from
      - 4 ns
      - 4 ns
      - 4 ns
-   * - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``
+   * - ``scan_en``, ``test_mode``
+     - ``clk``
+     - 500 ps, held at 0
+     - 
+     - 4 ns
+   * - ``scan_in``, ``scan_out``
      - ``clk`` or ``pclk``
-     - 500 ps, or a false path with its reason
-     - 500 ps, or a false path with its reason
+     - hold only (minimum 0)
+     - hold only (minimum 0)
      - 4 ns
 
-``scan_out`` is not observed in ``func``.
+``scan_out`` is not observed in ``func``. The scan ports' setup is timed only in ``shift``: with ``scan_en`` at 0, ``scan_in`` reaches no register and no partition pin other than the partitions' ``scan_in`` (``scripts/scan_capture_check`` proves this on the netlist of every level), so its setup at the functional clock has no meaning, and the ports stand on the west edge, up to 500 um of channel from the slices' scan pins. Their hold is checked in both modes.
 
 Pins
 ----

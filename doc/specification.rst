@@ -283,7 +283,7 @@ The top's own ports carry the budgets given in *Telemetry loop integration notes
 Clock tree
 ~~~~~~~~~~
 
-A trunk runs from the ``clk`` pin up the channel between slices 1 and 2 to the channel below the formatter, and branches along it. The slices' clock pins are on their north edges, facing that channel, and the formatter's is on its west edge, reached from the west part of the channel. The top's tree is balanced against each partition's insertion delay, taken from the clock-tree report of the partition, so that the registers of every level share one mean arrival.
+A trunk runs from the ``clk`` pin up the channel between slices 1 and 2 to the channel below the formatter, and branches along it. The slices' clock pins are on their north edges, facing that channel, and the formatter's is on its west edge, reached from the west part of the channel. The top's tree is balanced against each partition's insertion delay, that is, the mean clock arrival of the partition's registers, which is recorded at each corner with its timing views. The top's own registers get a tree of their own behind a driver at the ``clk`` pin, the trunk and each branch end in a leaf driver beside the partition's pin, and delay buffers at the leaf drivers and ahead of the top's tree bring the means of every level together at SS (``flow/telemetry_loop/post_cts.tcl``), so that the port budgets, which count from each level's mean arrival, hold across the hierarchy.
 
 Macro clocks are balanced with the registers beside them. A late macro clock gains little on the record loop and costs hold buffers on the macro inputs at FF, because the macros need 50 ps of hold at every corner. The write clock may be late only by the offset of the write pins along the macro edge, about 40 ps. The registers on port paths must lie within 30 ps or 5% of the period of their mean arrival at every corner, the ASAP7 limit of the sign-off check, and the tree is planned to 30 ps. Each partition keeps 6 ps of hold slack at FF to cover the difference between its hold figure alone and the flat one.
 

@@ -19,6 +19,16 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
 report_worst_slack -max
 report_worst_slack -min
 
+# the mean clock arrival of the level's registers at this corner, which the top's clock trunk is balanced
+# against (flow/telemetry_loop/post_cts.tcl)
+lassign [::clock_arrival::measure clk] name pins means
+if {![dict exists $means $::env(VIEW_CORNER)]} {
+  utl::error FLW 501 "no register mean clock arrival at $::env(VIEW_CORNER)"
+}
+set clock_file [open [file rootname $::env(VIEW_LIB)].clock w]
+puts $clock_file [format "clk %s %.1f" $::env(VIEW_CORNER) [expr {[dict get $means $::env(VIEW_CORNER)] * 1e12}]]
+close $clock_file
+
 # write_timing_model counts source latency into every arc
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $::env(VIEW_CORNER) $::env(VIEW_LIB)

@@ -1,8 +1,15 @@
 # the project's own checks: what sign-off does not measure
 
-.PHONY: own-checks sets-check reset-x-check
+.PHONY: own-checks sets-check reset-x-check scan-capture-cases
 
-own-checks: sets-check reset-x-check
+own-checks: sets-check reset-x-check scan-capture-cases
+
+# the proof behind the scan ports' setup exception, on two small netlists: it passes where the scan enable
+# reaches every scan flop, and fails where one flop's enable is tied high
+scan-capture-cases:
+	scripts/scan_capture_check scan_capture_case tests/cases/scan_capture_good.v $(BUILD)/checks/scan_capture/good
+	if scripts/scan_capture_check scan_capture_case tests/cases/scan_capture_bad.v $(BUILD)/checks/scan_capture/bad; then \
+	  echo "FAIL the scan capture check passed a netlist whose scan enable is tied high"; exit 1; fi
 
 # the slice at 128 and 512 sets, beside the 256 of the product
 sets-check:

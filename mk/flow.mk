@@ -42,7 +42,7 @@ ECO_HOLD_MARGIN := 8
 # the rerouted nets (run formatter-eco-3).
 FLOW_ECO_ROUNDS_report_formatter := 2
 
-# files that a level's own clock-tree hook sources, which its stage key covers too
+# files that a level's own clock-tree hook sources, and settings of its own, which its stage key covers too
 FLOW_CTS_FILES_report_formatter := flow/clock_split.tcl flow/clock_attach.tcl
 
 # A level can skip the repair ECO with FLOW_ECO_<level> := off (its base final database goes to sign-off).
@@ -113,7 +113,7 @@ build/$(1)/stamps/place.done: build/$(1)/stamps/place.key build/$(1)/stamps/glob
 	touch $$@
 
 build/$(1)/stamps/cts.key: build/$(1)/stamps/place.key FORCE
-	@$$(call orfs,$(1)) DONT_USE_CELLS='$(FLOW_CTS_DONT_USE)' $(addprefix print-,$(FLOW_CTS_VARS)) \
+	@$$(call orfs,$(1)) DONT_USE_CELLS='$(FLOW_CTS_DONT_USE)' $(addprefix print-,$(FLOW_CTS_VARS) $(FLOW_CTS_VARS_$(1))) \
 	  | $(PYTHON_EXE) flow/stage_key.py --out $$@ --after $$< $(3) $(FLOW_CTS_FILES_$(1))
 
 build/$(1)/stamps/cts.done: build/$(1)/stamps/cts.key build/$(1)/stamps/place.done

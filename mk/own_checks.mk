@@ -1,4 +1,4 @@
-# the project's own checks on the layout: scan shift, utilization, SLVT share, channels, clock tree and flat timing.
+# the project's own checks on the layout: scan shift, scan capture (the proof behind the scan ports' exception), utilization, SLVT share, channels, clock tree and flat timing.
 # OWN_STAGE picks the database of each level: final (sign-off's), cts or placed.
 
 OWN_STAGE ?= final
@@ -16,9 +16,12 @@ own_spef = $(if $(filter final,$(OWN_STAGE)),--spef build/signoff/$(1)-$(OWN_VAR
 
 # $(1) level, $(2) short name
 define own_level
-.PHONY: $(2)-scan-shift $(2)-level-figures $(2)-clock-report
+.PHONY: $(2)-scan-shift $(2)-scan-capture $(2)-level-figures $(2)-clock-report
 $(2)-scan-shift:
 	scripts/scan_shift_check $(1) $(call own_database,$(1)) $(OWN_OUT)/scan/$(1)
+
+$(2)-scan-capture:
+	scripts/scan_capture_check $(1) $(call own_database,$(1)) $(OWN_OUT)/scan_capture/$(1)
 
 $(2)-level-figures:
 	scripts/level_figures $(1) $(call own_database,$(1)) $(OWN_OUT)/figures/$(1)
@@ -47,5 +50,6 @@ flat-timing-func flat-timing-shift: flat-timing-%:
 
 .PHONY: own-layout-checks
 own-layout-checks: slice-scan-shift formatter-scan-shift top-scan-shift \
+  slice-scan-capture formatter-scan-capture top-scan-capture \
   slice-level-figures formatter-level-figures top-level-figures \
   slice-clock-report formatter-clock-report top-clock-report flat-timing

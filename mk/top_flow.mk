@@ -20,18 +20,18 @@ $(TOP_STUBS): $(PARTITION_RTL)
 	  write_verilog -blackboxes -noattr -selected $@.tmp"
 	mv $@.tmp $@
 
-# First pass (runs top-route-1 to top-route-4; the top is still held at global route, -119 ps):
-# - the stock hold repair at global route stalled at -60 ps on a shift path between two of the top's own
-#   counters (u_drops.sum[0] to u_evictions.sum[1]) after 790 buffers and ten minutes without a new
-#   iteration (top-route-1), and the partitions' second hold repair after global route stalled on the same
-#   path at -100 ps (top-route-2), so the top keeps the tree stage's 1,051 hold buffers and repairs only
-#   slew and setup at global route (flow/telemetry_loop/grt_repair.tcl);
-# - setup at global route misses on scan-in ports far from their slice (scan_in[11] to u_slice2, -119 ps),
-#   paths that shift at 10 ns in sign-off's shift mode but that the flow times at the functional clock;
-#   detailed routing waits for the stock floor all the same;
-# - the repair ECO is left out until those two are mended.
+# First pass (runs top-route-1 to top-route-4) was held at global route: the tree builder balanced the
+# partitions' clock pins against their views' insertion delay with chains of up to 13 delay buffers in
+# front of the top's registers (register skew 113.6 ps at SS), the stock hold repair stalled at -60 ps
+# after 790 buffers, and hold stayed at -99.7 ps at FF. The tree is now built for the top's registers
+# in two groups, and the trunk to the partitions is balanced by flow/telemetry_loop/post_cts.tcl on
+# placement parasitics and again by grt_balance.tcl on global-route parasitics (files that the grt stage
+# sources are keyed with the tree's, which its key follows); then flow/route_repair.tcl in place of the
+# stock repair, and the repair ECO on the routed database, as at the partitions.
+FLOW_CTS_FILES_telemetry_loop := flow/clock_detach.tcl flow/clock_attach.tcl flow/telemetry_loop/clock_balance.tcl \
+  flow/route_repair.tcl
 FLOW_GRT_MARGIN_telemetry_loop := SKIP_INCREMENTAL_REPAIR=1
-FLOW_ECO_telemetry_loop := off
+FLOW_CTS_VARS_telemetry_loop := PARTITION_CLOCK_MEANS
 
 ifndef telemetry_loop_results
 $(eval $(call flow_level,telemetry_loop,top,constraints/telemetry_loop.flow.sdc,flow/scan_swap.tcl))

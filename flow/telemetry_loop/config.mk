@@ -52,5 +52,13 @@ export GPL_TIMING_DRIVEN = 1
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/telemetry_loop/route_repair.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/telemetry_loop/reset_removal.tcl
 
-# global route: slew and setup repaired, no hold repair in the first pass (mk/top_flow.mk gives the reasons)
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/telemetry_loop/grt_repair.tcl
+# clock: the tree of the top's own registers, then the trunk to the partitions, balanced against the mean
+# insertion delay of each partition's registers that its views record (post_cts.tcl)
+export PRE_CTS_TCL = $(FLOW_DIR)/telemetry_loop/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/telemetry_loop/post_cts.tcl
+export PARTITION_CLOCK_MEANS = $(foreach block,$(PARTITIONS),$(foreach corner,slow fast,\
+  $(PROJECT)/build/$(block)/views/$(block)_$(corner).clock))
+
+# global route: the clock groups balanced again on global-route parasitics, then slew, setup and hold
+# repaired on them (flow/route_repair.tcl) in place of the stock repair, which would repair hold first
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/telemetry_loop/grt_balance.tcl
