@@ -138,22 +138,23 @@ namespace eval ::clock_balance {
     $input connect $out
   }
 
-  # Delay every group that is early by more than half its last measured step, a buffer a round, until
-  # none is. before_edit runs ahead of each round's edits and after_edit after them (placement, routing
-  # and parasitics); the first measurement follows after_edit too.
-  proc balance {before_edit after_edit label} {
-    uplevel #0 $after_edit
+  # Delay every group that is early against the latest group by more than half its last measured step,
+  # a buffer a round, until none is. prepare runs before the first measurement, before_edit ahead of each
+  # round's edits and after_edit after them (placement, routing and parasitics).
+  proc balance {prepare before_edit after_edit label} {
+    uplevel #0 $prepare
     set means [means]
     report $means "$label, before"
     set steps {}
     foreach group [group_names] {
       dict set steps $group 25.0
     }
+    # the target is the latest group as first measured, so that an overshoot does not raise it
+    set target 0
+    foreach group [group_names] {
+      set target [expr {max($target, [dict get $means $group slow])}]
+    }
     for {set round 1} {1} {incr round} {
-      set target 0
-      foreach group [group_names] {
-        set target [expr {max($target, [dict get $means $group slow])}]
-      }
       set early {}
       foreach group [group_names] {
         if {$target - [dict get $means $group slow] > [dict get $steps $group] / 2} {
@@ -166,6 +167,7 @@ namespace eval ::clock_balance {
       if {$round > 40} {
         utl::error FLW 425 "groups $early stay early against $target ps after 40 rounds"
       }
+      utl::info FLW 433 [format "%s, round %d: %s delayed against %.1f ps" $label $round $early $target]
       uplevel #0 $before_edit
       foreach group $early {
         delay $group $round

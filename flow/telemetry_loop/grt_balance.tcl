@@ -1,8 +1,10 @@
-# the top after global route: the clock groups are balanced again on global-route parasitics, which run
-# the top's own trees about 100 ps later than placement parasitics did against the partitions' trunk
-# (run top-route-5), and the repair of flow/route_repair.tcl follows
+# the top after global route: the repair of flow/route_repair.tcl, then the balance of the clock groups
+# (clock_balance.tcl) reported on global-route parasitics. The groups are not delayed again here: a balance
+# in incremental global-route rounds ahead of the repair stopped the repair with EST-0104 (run top-route-9),
+# and on global-route parasitics the groups' means lay within 24.8 ps at SS before it.
+source [file join [file dirname [info script]] .. route_repair.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 ::clock_balance::read_inner
-::clock_balance::balance {global_route -start_incremental} \
-  {detailed_placement; global_route -end_incremental; estimate_parasitics -global_routing} "global-route parasitics"
-source [file join [file dirname [info script]] .. route_repair.tcl]
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+::clock_balance::report [::clock_balance::means] "global-route parasitics, after repair"

@@ -121,6 +121,7 @@ $input disconnect
 $input connect $branch
 
 # balance the groups on placement parasitics
-::clock_balance::balance {} {detailed_placement; estimate_parasitics -placement} "placement parasitics"
+::clock_balance::balance {detailed_placement; estimate_parasitics -placement} {} \
+  {detailed_placement; estimate_parasitics -placement} "placement parasitics"
 
 source [file join [file dirname [info script]] .. clock_attach.tcl]
