@@ -30,7 +30,9 @@ $(TOP_STUBS): $(PARTITION_RTL)
 # stock repair, and the repair ECO on the routed database, as at the partitions.
 FLOW_CTS_FILES_telemetry_loop := flow/clock_detach.tcl flow/clock_attach.tcl flow/telemetry_loop/clock_balance.tcl \
   flow/route_repair.tcl
-FLOW_GRT_MARGIN_telemetry_loop := SKIP_INCREMENTAL_REPAIR=1
+# setup margin at global route: the routed top read 39 ps worse at sign-off than at global route on a
+# configuration net across the die (run top-route-11)
+FLOW_GRT_MARGIN_telemetry_loop := SKIP_INCREMENTAL_REPAIR=1 SETUP_SLACK_MARGIN=40 HOLD_SLACK_MARGIN=15
 FLOW_CTS_VARS_telemetry_loop := PARTITION_CLOCK_MEANS
 
 ifndef telemetry_loop_results

@@ -24,6 +24,8 @@ PARTITION_SLOW_LIBS ?= $(foreach block,$(PARTITIONS),$(PROJECT)/build/$(block)/v
 PARTITION_FAST_LIBS ?= $(foreach block,$(PARTITIONS),$(PROJECT)/build/$(block)/views/$(block)_fast.lib)
 export ADDITIONAL_LEFS = $(PARTITION_LEFS)
 export ADDITIONAL_LIBS = $(PARTITION_SLOW_LIBS)
+# the partitions' signed-off layouts, merged into the top's GDS (the platform adds them to GDS_FILES)
+export ADDITIONAL_GDS = $(foreach block,$(PARTITIONS),$(PROJECT)/build/$(block)/signoff/final.gds)
 
 include $(FLOW_DIR)/common.mk
 
