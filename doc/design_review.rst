@@ -3,7 +3,7 @@ Telemetry loop design review
 
 The plan of the telemetry loop was reviewed against the requirements before design work began. Every finding comes with a case that fails under the plan as first written, worked through step by step, and the plan was changed as shown before it became the specification. A second review, of the plan as refined by *Telemetry loop interface*, found R13 to R18, and the model check of the APB handshake (*Protocol models*) found R19 to R21.
 
-The covering tests are runs of the slice testbench (``latency``, ``forwarding``, ``adapt``, ``evict``, ``holdoff``, ``silence``, ``backpressure``, ``reset``, ``random``), runs of the top testbench (``workload``, ``reset_main``, ``reset_apb``, ``apb_cross``, ``loopback``, ``evict_class``, ``collectors``), the two Murphi models, the floorplan check in CI and the flow's clock-tree and IR reports. A test marked planned has not been run yet. Statuses are those of commit b36c9f7 and the runs of the first full pass (runs/first_pass.rst).
+The covering tests are runs of the slice testbench (``latency``, ``forwarding``, ``adapt``, ``evict``, ``holdoff``, ``silence``, ``backpressure``, ``reset``, ``random``), runs of the top testbench (``workload``, ``reset_main``, ``reset_apb``, ``apb_cross``, ``loopback``, ``evict_class``, ``collectors``), the two Murphi models, the floorplan check in CI and the flow's clock-tree and IR reports. A test marked planned has not been run yet. Statuses are those of commit b36c9f7, the runs of the first full pass (runs/first_pass.rst) and the top's runs of runs/top_clock.rst.
 
 First review
 ------------
@@ -65,25 +65,25 @@ First review
      - high
      - A run-time copy of each macro Liberty without power groups at every corner, and the macro power set to the requirement's estimates.
      - the slice's power check (macro power 24.0 mW, 3.0 mW for each regfile) and the flow's IR report before and after
-     - passes: power 29.3 mW at TT for the slice and 37.7 mW for the formatter with the macro views without power groups (runs slice-signoff-3 and formatter-signoff-2); the top is not yet run
+     - passes: power 29.3 mW at TT for the slice and 37.7 mW for the formatter with the macro views without power groups (runs slice-signoff-3 and formatter-signoff-2); the top's power check passes with each partition counted at the figure of its own run (run top-signoff-1)
    * - R9
      - Four 85 um slices and three 10 um channels take the full 370 um width, so slice 0's west edge, with about 150 configuration, counter and scan pins, lies on the die edge, where the top cannot reach it on M1 to M6.
      - high
      - Slices 0 and 2 are placed mirrored (MY), so the port edges of slices 0 and 1, and of slices 2 and 3, face shared channels.
      - floorplan check in CI (pin sides for each instance's orientation), and top pin placement and global route with the slice abstracts
-     - floorplan check passes on the placed top; a global route with the abstracts had no overflow (one run outside the flow)
+     - passes: floorplan check on the placed top; the top's global route with the abstracts has no overflow and its detailed route no violation (runs top-route-13 and top-signoff-1, routing check)
    * - R10
      - With macro clocks 150 ps late at SS (85 ps at FF), each of about 290 macro-input nets in a slice needs about 115 ps of added delay at FF, about 2,000 hold buffers a slice, while the record loop's slack does not move. The formatter's 1,080 macro-input nets need 2,200 to 3,200 hold buffers that its estimate left out.
      - medium
      - Macro clocks balanced with their registers, a write clock late only by the write-pin offset (about 40 ps), hold buffers counted in the cell estimates.
      - the flow's clock-tree report (macro clock arrival minus the register mean at SS and FF) and hold-buffer count for each partition
-     - passes at the slice (macro clocks +12.0 to +29.5 ps from the register mean at SS, scripts/clock_report on the repaired database of run slice-signoff-3); open at the formatter (-32.3 to +32.6 ps, run formatter-signoff-2). Hold buffers in the repaired databases: 4,093 (slice) and 5,290 (formatter), against the estimate's 2,000 and 2,200 to 3,200
+     - passes at the slice (macro clocks +12.0 to +29.5 ps from the register mean at SS, scripts/clock_report on the repaired database of run slice-signoff-3); open at the formatter (-32.3 to +32.6 ps at SS, -31.5 to +24.5 ps at FF on the signed-off database of run formatter-signoff-6 with its extraction). Hold buffers in the repaired databases: 4,093 (slice) and 5,281 (formatter, run formatter-signoff-6), against the estimate's 2,000 and 2,200 to 3,200. Flat timing across the hierarchy reads hold at the formatter's macro data pins 54.3 ps short at FF (run top-signoff-1), where the formatter's own sign-off passes hold; not yet explained
    * - R11
      - A partition's own IR run feeds every M6 strap, which are its pins, and the top sees only current at those pins. Current really enters at the M7 vias. An M6 strap over the north macro row drops 2.3 mV between M7 straps at 20 um pitch and 9.2 mV (1.3%) at 40 um, which neither level reports.
      - medium
      - M7 straps at 20 um pitch or less over the partitions, and each partition's analysis fed only at the planned M6 to M7 via points.
      - the flow's IR report for the slice with and without those feed points, and sign-off's IR check of each partition fed at those points
-     - passes: fed only at the planned M6 to M7 via points, the slice drops 0.60% (VDD) and 0.72% (VSS), the formatter 0.87% and 0.80% (runs slice-signoff-3 and formatter-signoff-2); the top is not yet run
+     - passes at the partitions: fed only at the planned M6 to M7 via points, the slice drops 0.60% (VDD) and 0.72% (VSS), the formatter 0.87% and 0.80% (runs slice-signoff-3 and formatter-signoff-2); fails at the top: 3.71% (VDD) and 6.71% (VSS) over the formatter, against 2%, fed at the planned M8 crossing points (run top-signoff-1), not yet analysed
    * - R12
      - The event is offered after edge 5 and accepted on edge 6, exactly six cycles, with no cycle to spare.
      - low

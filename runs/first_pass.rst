@@ -127,6 +127,8 @@ The top is placed with the partitions' abstracts and timing views, its tree is b
 - Hold, -99.7 ps at FF, between the top's own registers (``u_drops.sum[0]`` to ``u_evictions.sum[1]``, ``u_reports.pulse_held[3]``, ``g_builder[1].u_builder.ready``), on functional and shift paths alike. The tree builder matched the partitions' insertion delay with chains of up to 13 delay buffers ahead of the top's registers: insertion 620 ps at SS and 395 ps at FF, with 113.6 ps of skew at SS and 87.4 ps at FF among the top's registers (``scripts/clock_report`` on the tree database). The stock hold repair stalls on these paths. The plan's trunk up the channel between slices 1 and 2, balanced against each partition's insertion delay, is not built yet; that is the fix.
 - Setup, -119.0 ps at SS, on scan-in ports far from the slices that they feed (``scan_in[11]`` to ``u_slice2/scan_in[1]``, 389 ps of slew at the slice's pin). These paths shift at 10 ns in sign-off's shift mode, but the flow times them at the functional clock. The scan ports belong beside the channel of the slice that they feed.
 
+The trunk was built, the scan ports' constraints changed and the top routed and signed off in a later pass, recorded in :doc:`top_clock`.
+
 At the tree, the partitions' clock pins lie from -43.8 to +18.9 ps of the top registers' mean at SS. The placed top passes the scan shift simulation of its chains and the channel check (widest channel 9.91 um, limit 10 um); its SLVT share is 6.1%.
 
 Own checks
@@ -172,7 +174,7 @@ Own checks
      - 5,290
      - 1,051 (tree stage)
 
-Flat timing across the hierarchy was not run: the top has no routed netlist or parasitics yet.
+Flat timing across the hierarchy was not run in this pass, since the top had no routed netlist or parasitics; it was run in the later pass (:doc:`top_clock`).
 
 Formatter gate-level simulation
 -------------------------------

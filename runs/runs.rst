@@ -146,3 +146,33 @@ Each row is one flow run that decided something. Slack is at SS with 30 ps of se
      - 0
      - 4,656.2, 63.6%
      - :doc:`first_pass`
+   * - top-cts-6
+     - telemetry_loop
+     - tree in two register groups, trunk to the partitions, groups balanced (spread 12.6 ps at SS)
+     - +64.5
+     - 0
+     - +6.0 (FF)
+     - not read
+     - none
+     - not read
+     - :doc:`top_clock`
+   * - top-route-13
+     - telemetry_loop
+     - port and removal fixes, global route and repair (40 ps setup margin)
+     - +41.2
+     - 0
+     - +13.5 (FF)
+     - 0 (global route)
+     - none
+     - 7,678 cells
+     - :doc:`top_clock`
+   * - top-signoff-1
+     - telemetry_loop
+     - routed, one ECO round, GDS, whole sign-off run (SIGNOFF FAIL, 24 checks pass)
+     - +31.9 (sign-off)
+     - not read
+     - -10.1 (FF, sign-off)
+     - 0 (global route)
+     - 0
+     - 1,176.3
+     - :doc:`top_clock`

@@ -42,3 +42,34 @@ Runs, in order
    * - top-route-10
      - global route, then slew, setup and hold repair on its parasitics (``flow/route_repair.tcl``), the balance reported only
      - setup +5.5 ps, hold +10.0 ps (FF), +12.6 ps (SS), no overflow; group means within 24.8 ps at SS (541.0 to 565.8 ps) and 29.0 ps at FF (339.6 to 368.7 ps); 7,441 cells, cell area 1,274.2 um2
+   * - top-route-11
+     - detailed route, fill, final stage and GDS of top-route-10 (the partitions' signed-off GDS merged: the first try stopped at the merge, which had no partition layouts, fixed by naming them in the top's configuration), then sign-off's timing of the routed top
+     - no router violation; sign-off's timing before the repair ECO: setup -33.5 ps at SS (a configuration net across the die to ``u_slice3/cfg_floor[72]``), hold -18.6 ps at FF on two input ports, removal -117 ps in ``shift`` at the reset synchronizers, clock slew 132.4 ps at TT on 3 pins of one builder's gated tree, 54 slew pins over 320 ps at SS, ``scan_in[1]`` without a port buffer, and no parasitics on the four nets of the two scan-out port buffers, whose names carry brackets (``scan_out[0]_buffer``). The repair ECO was stopped, since the fixes belong before the route
+   * - top-route-12
+     - the scan-out buffers renamed, bare input ports buffered and the removal check repaired inside the repair's incremental global-route session
+     - stopped with EST-0104 (inconsistent parasitics state) in the repair
+   * - top-route-13
+     - the same edits before the global route (``flow/telemetry_loop/pre_grt.tcl``: 2 buffers renamed, port buffers on ``scan_in[0]`` and ``scan_in[1]``, 283 hold buffers with the removal check on placement parasitics), global route, repair with 40 ps of setup margin
+     - setup +41.2 ps, hold +13.5 ps (FF), no overflow; group means within 31.5 ps at SS and 27.4 ps at FF; 7,678 cells
+   * - top-route-13 (continued)
+     - detailed route, fill, final stage and GDS; sign-off's timing; one round of the repair ECO (2 builder clock leaves of 131 and 142 ps cut into 19 groups with 17 buffers, 28 slew buffers, 8 hold buffers, 169 nets rerouted); final stage and GDS of the repaired database
+     - no router violation after detailed routing; before the ECO, sign-off's timing read setup met, hold -6.8 ps at SS on the new ``scan_in[0]`` port buffer, 43 slew pins at SS and clock slew 139 ps at TT on one builder leaf; after it, on the ECO's own extraction, setup +31.9 ps (SS) and hold -10.1 ps (FF)
+   * - top-signoff-1
+     - whole ``signoff run signoff/telemetry_loop.toml --record`` on the repaired database
+     - SIGNOFF FAIL: 24 checks pass, DRC (1,266 s), LVS, routing, equivalence, clocks, constraints, power (158.2 mW at TT), mutants, coverage and bench among them; setup +31.9 ps; fails: hold -10.1 ps at FF (one endpoint in builder 3), slew on 4 pins up to 327.7 ps at SS, IR drop 3.71% (VDD) and 6.71% (VSS) over the formatter against 2%, 20 unlisted crossings (scan-in ports into the partitions), gate-level simulation (every run from an all-ones start stops on the formatter RTL's assertion ``open_without_pending`` at the first clock edge, before the formatter's registered reset)
+   * - top-crossings-1
+     - ``signoff run --only crossings`` after the ``[[crossing]]`` entry for the scan-in ports (scheme static, ``func``)
+     - the crossings pass (8 of 9 items; the ninth asked for the pending row to go, and it went)
+
+Own checks on the signed-off top
+--------------------------------
+
+Run on the database of top-signoff-1 and its extraction:
+
+- ``scripts/scan_shift_check``: all 22 chains pass, the partitions' chains through their stubs on the planned top ports.
+- ``scripts/scan_capture_check``: passes.
+- ``scripts/level_figures``: SLVT 5.0% of cells (3.5% of area), channels 9.86 to 9.91 um (limit 10 um); utilization 74.4% with the partitions counted as macros.
+- ``scripts/clock_report``: the top's registers at 502.7 ps mean insertion with 86.6 ps of skew at SS (315.0 and 59.9 ps at FF); each partition's registers (pin arrival plus the partition's own mean from its clock report) lie +17.6 to +49.9 ps from the top's mean, within the bound of 55.6 ps (5% of the period); 1,225 hold buffers by name. Passes.
+- Flat timing (``make flat-timing``, sign-off's netlists and parasitics of every level read flat in OpenSTA): setup +171.6 ps (``func``) and +961.9 ps (``shift``) at SS; hold -54.3 ps at FF and -40.9 ps at SS in ``func`` at the formatter's macro data pins (``u_formatter/u_packer.fifo_write_data[73]`` to ``u_fifo.g_bank[1]``, whose write clock arrives 47 ps after the launching register), and -21.5 ps in ``shift`` from ``rst_n`` to the reset synchronizer. The formatter's own sign-off passes hold on the same paths, so the flat view and the block's view disagree by about 60 ps there; not yet explained. Fails.
+
+The formatter's own checks were run again on its signed-off database with its extraction: the scan shift passes (4 chains, 6,213 flops), and the clock report fails as before (macro clocks -32.3 to +32.6 ps at SS, register skew 97.2 ps).

@@ -78,6 +78,13 @@ modes = ["shift"]
 reason = "test_mode passes the reset ports around the reset synchronizers in shift, and the tester changes them only with the shift clocks stopped"
 
 [[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_formatter.scan_in", "u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan-in ports, whose setup the functional constraints leave unchecked: with scan_en at 0 they reach only scan-data pins that the scan multiplexers deselect (scripts/scan_capture_check on every level's netlist), and they are timed in shift at the specification's 4 ns budget"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_slave.request", "u_registers.acknowledge", "u_registers.acknowledge_error", "u_registers.armed"]
 reason = "the APB bridge's four-phase request, its two acknowledges and the main half's armed flag each enter the other clock domain through a two-flop synchronizer"

@@ -63,4 +63,5 @@ export PARTITION_CLOCK_MEANS = $(foreach block,$(PARTITIONS),$(foreach corner,sl
 
 # global route: the clock groups balanced again on global-route parasitics, then slew, setup and hold
 # repaired on them (flow/route_repair.tcl) in place of the stock repair, which would repair hold first
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/telemetry_loop/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/telemetry_loop/grt_balance.tcl
