@@ -70,6 +70,6 @@ Run on the database of top-signoff-1 and its extraction:
 - ``scripts/scan_capture_check``: passes.
 - ``scripts/level_figures``: SLVT 5.0% of cells (3.5% of area), channels 9.86 to 9.91 um (limit 10 um); utilization 74.4% with the partitions counted as macros.
 - ``scripts/clock_report``: the top's registers at 502.7 ps mean insertion with 86.6 ps of skew at SS (315.0 and 59.9 ps at FF); each partition's registers (pin arrival plus the partition's own mean from its clock report) lie +17.6 to +49.9 ps from the top's mean, within the bound of 55.6 ps (5% of the period); 1,225 hold buffers by name. Passes.
-- Flat timing (``make flat-timing``, sign-off's netlists and parasitics of every level read flat in OpenSTA): setup +171.6 ps (``func``) and +961.9 ps (``shift``) at SS; hold -54.3 ps at FF and -40.9 ps at SS in ``func`` at the formatter's macro data pins (``u_formatter/u_packer.fifo_write_data[73]`` to ``u_fifo.g_bank[1]``, whose write clock arrives 47 ps after the launching register), and -21.5 ps in ``shift`` from ``rst_n`` to the reset synchronizer. The formatter's own sign-off passes hold on the same paths, so the flat view and the block's view disagree by about 60 ps there; not yet explained. Fails. A probe of the flat view (same script, the path's clock expanded) reaches the formatter's clock pin 50.6 ps after the ``clk`` port at FF, where the top's clock balance had measured 139 ps at that pin through the formatter's timing view on global-route parasitics: if the timer's arrival at a partition's clock pin already includes the view's clock-tree path, the balance counts the partitions' insertion twice. Not yet checked.
+- Flat timing (``make flat-timing``, sign-off's netlists and parasitics of every level read flat in OpenSTA): setup +171.6 ps (``func``) and +961.9 ps (``shift``) at SS; hold -54.3 ps at FF and -40.9 ps at SS in ``func`` at the formatter's macro data pins (``u_formatter/u_packer.fifo_write_data[73]`` to ``u_fifo.g_bank[1]``, whose write clock arrives 47 ps after the launching register), and -21.5 ps in ``shift`` from ``rst_n`` to the reset synchronizer. The formatter's own sign-off passes hold on the same paths, so the flat view and the block's view disagree by about 60 ps there; not yet explained. Fails. A probe of the flat view (same script, the path's clock expanded) reaches the formatter's clock pin 50.6 ps after the ``clk`` port at FF, and a probe of the top with the partitions' views and the same extraction reaches it at 113.3 ps: the repeater ahead of the formatter's leaf driver takes 41.7 ps in the hierarchical view and 9.6 ps flat. The two views disagree already on the top's own trunk; not yet explained.
 
 The formatter's own checks were run again on its signed-off database with its extraction: the scan shift passes (4 chains, 6,213 flops), and the clock report fails as before (macro clocks -32.3 to +32.6 ps at SS, register skew 97.2 ps).

@@ -36,7 +36,7 @@ Open items, each in `signoff/pending` or below:
 
 - The top's clock: its tree is built for its own registers in two groups (builder strip and north-west corner), and a trunk up the channel between slices 1 and 2 feeds the partitions and the north group. Every group is brought to one mean clock arrival against the partitions' register insertion delay, which their views record (`flow/telemetry_loop/post_cts.tcl`); at global route the group means lie within 31.5 ps at SS and 27.4 ps at FF (run top-route-13). This replaced the first pass's delay chains, which had left hold 99.7 ps short.
 - The top's whole sign-off run (top-signoff-1) fails on: hold, 10.1 ps short at FF on one endpoint inside builder 3, after one round of the repair ECO; slew, 4 pins up to 327.7 ps against 320 ps at SS; IR drop, 3.71% (VDD) and 6.71% (VSS) over the formatter against 2%, not yet analysed; crossings, the 20 scan-in paths into the partitions, which the functional constraints now leave without a setup check (the `[[crossing]]` entry for them, added after the run, passes in a crossings-only run, top-crossings-1); gate-level simulation, every top-bench run from an all-ones start stops at the first clock edge on the formatter RTL's assertion `open_without_pending`, judged one edge before the formatter's registered reset reaches it (an assertion in frozen RTL that needs a guard until reset has been seen).
-- Flat timing across the hierarchy (`make flat-timing`, on sign-off's netlists and parasitics of every level) meets setup in both modes but misses hold: -54.3 ps at FF and -40.9 ps at SS at the formatter's macro data pins (`u_packer.fifo_write_data[73]` to `u_fifo.g_bank[1]`), where the formatter's own sign-off passes hold, and -21.5 ps in `shift` from `rst_n` to the reset synchronizer. The difference from the block's own timing is not yet explained; one lead is that the flat view reaches the formatter's clock pin 50.6 ps after the clk port at FF, where the top's clock balance measured 139 ps through the formatter's timing view, so the balance may count the partitions' insertion delay twice.
+- Flat timing across the hierarchy (`make flat-timing`, on sign-off's netlists and parasitics of every level) meets setup in both modes but misses hold: -54.3 ps at FF and -40.9 ps at SS at the formatter's macro data pins (`u_packer.fifo_write_data[73]` to `u_fifo.g_bank[1]`), where the formatter's own sign-off passes hold, and -21.5 ps in `shift` from `rst_n` to the reset synchronizer. The difference from the block's own timing is not yet explained; one lead: the flat view reaches the formatter's clock pin 50.6 ps after the clk port at FF, the top's own timing with the views and the same extraction 113.3 ps, so the two views disagree already on the top's trunk.
 - The scan ports' setup is no longer checked at the functional clock: the specification budgets them at 4 ns in `shift` only, and `scripts/scan_capture_check` proves on every level's netlist that with `scan_en` at 0 they reach no register (it fails, as it must, on a netlist with a scan enable tied high, in CI).
 - The formatter's macro clocks lie up to 32.6 ps from its registers' mean (the project's bound is 30 ps), and its register skew is 97.2 ps at SS (scripts/clock_report on its signed-off database).
 - Utilization: both partitions are placed above 56%. Cores of 11,481 um2 (slice) and 15,946 um2 (formatter) give 56% at placement.
