@@ -57,7 +57,10 @@
       "+test=evict_class",
       "+test=collectors",
       "+test=holdoff",
-      "+test=random"
+      "+test=random",
+      "+test=apb_short_main_reset",
+      "+test=apb_early_error",
+      "+test=apb_read_across_main_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3,7 +3,7 @@ Telemetry loop design review
 
 The plan of the telemetry loop was reviewed against the requirements before design work began. Every finding comes with a case that fails under the plan as first written, worked through step by step, and the plan was changed as shown before it became the specification. A second review, of the plan as refined by *Telemetry loop interface*, found R13 to R18, and the model check of the APB handshake (*Protocol models*) found R19 to R21.
 
-The covering tests are runs of the slice testbench (``latency``, ``forwarding``, ``adapt``, ``evict``, ``holdoff``, ``silence``, ``backpressure``, ``reset``, ``random``), runs of the top testbench (``workload``, ``reset_main``, ``reset_apb``, ``apb_cross``, ``loopback``, ``evict_class``, ``collectors``), the two Murphi models, the floorplan check in CI and the flow's clock-tree and IR reports. A test marked planned has not been run yet. Statuses are those of commit b36c9f7, the runs of the first full pass (runs/first_pass.rst) and the top's runs of runs/top_clock.rst and runs/top_signoff_2.rst.
+The covering tests are runs of the slice testbench (``latency``, ``forwarding``, ``adapt``, ``evict``, ``holdoff``, ``silence``, ``backpressure``, ``reset``, ``random``), runs of the top testbench (``workload``, ``reset_main``, ``reset_apb``, ``apb_cross``, ``loopback``, ``evict_class``, ``collectors``, ``apb_short_main_reset``, ``apb_early_error``, ``apb_read_across_main_reset``), the two Murphi models, the floorplan check in CI and the flow's clock-tree and IR reports. A test marked planned has not been run yet. Statuses are those of commit b36c9f7, the runs of the first full pass (runs/first_pass.rst) and the top's runs of runs/top_clock.rst and runs/top_signoff_2.rst. The statuses of R19 to R21 are those of the top bench at the commit that adds the runs ``apb_short_main_reset``, ``apb_early_error`` and ``apb_read_across_main_reset``.
 
 First review
 ------------
@@ -144,18 +144,18 @@ Second review
      - After a short main reset the pclk half can still see the acknowledge of an access executed before it, while the main half answers the request, still high, with the error flag beside that acknowledge. The pclk half samples the flag while it changes.
      - high
      - The error answer has an acknowledge of its own, so every signal that crosses is one synchronized bit or data held under one.
-     - APB handshake model (variant with a single acknowledge must fail), cases ``model_apb_short_main_reset`` and ``model_apb_read_across_main_reset``
-     - passes (model; cases replayed in a bench outside the project)
+     - APB handshake model (variant with a single acknowledge must fail), and top ``apb_short_main_reset`` and ``apb_read_across_main_reset``, which replay cases ``model_apb_short_main_reset`` and ``model_apb_read_across_main_reset``
+     - passes (model and top bench). At the ports a single acknowledge shows only as the loss of reads answered with their own data across the pulse, which ``apb_read_across_main_reset`` requires, because zero-delay simulation never captures data while they change
    * - R20
      - The pclk half ends a raised request when it sees the main domain in reset and answers with an error. After a short main reset the main half still takes the request and executes it.
      - high
      - A raised request ends only on one of the two acknowledges.
-     - APB handshake model (variant ``apb_early_error`` must fail), case ``model_apb_early_error``
-     - passes (model; case replayed in a bench outside the project)
+     - APB handshake model (variant ``apb_early_error`` must fail), and top ``apb_early_error``, which replays case ``model_apb_early_error``
+     - passes (model and top bench)
    * - R21
      - With a wait of 2 ``pclk`` edges after ``preset_n``, the first access takes the acknowledge and read data of the access abandoned by the reset.
      - medium
      - The pclk half waits 3 ``pclk`` edges after its reset before it reads its synchronizers.
-     - APB handshake model (variant ``apb_short_pclk_ignore`` must fail), case ``model_apb_access_after_apb_reset``
-     - passes (model)
+     - APB handshake model (variant ``apb_short_pclk_ignore`` must fail), and case ``model_apb_access_after_apb_reset``, replayed in top ``apb_cross``
+     - passes (model). The replay passes too but does not cover the finding. At 900 and 100 MHz the main half drops the acknowledge of the abandoned access about 3 ns after the request falls, and the pclk half's synchronizers sample again no sooner than one ``pclk`` cycle after that fall, so the replay cannot reach the race and passes with a wait of 2 edges as well
 

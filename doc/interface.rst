@@ -582,3 +582,68 @@ Where requests meet
      - Cache, hold flags, queues, FIFO, sequence numbers, configuration and counters return to their reset values. Templates keep their contents. The APB half is not affected.
    * - APB reset alone
      - Only the pclk half returns to idle. Traffic and registers are not affected.
+
+ECO revision
+------------
+
+The ECO revision changes only the hold-off of the slice's update rule. A tripped flow stays held until one of its hits lies within one deviation of the mean, however long that takes. Ports, formats, registers, the pipeline and every other rule are those of the base revision given above.
+
+Record
+~~~~~~
+
+The expiry field keeps its place and width. Its bit 0 is the held bit (record bit [1] at 256 sets), and its bits 7 to 1 are always written 0. The two hold flags of each way stay in the flip-flops and are updated as in the base, but no outcome depends on them.
+
+Update rule
+~~~~~~~~~~~
+
+Lookup, the miss path and the statistics are unchanged. The hold-off of a hit becomes, with ``err`` and ``v`` taken before the update:
+
+.. code-block:: text
+
+   held    = expiry[0]
+   rearm   = |err| < v
+   trip    = exceed and not held
+   expiry' = {7'b0, trip or (held and not rearm)}
+
+A trip makes a trip event from the updated record and sets the held bit. A held hit with ``|err| < v`` clears the held bit and makes no event, so the flow's next hit is tested as armed. Any other held hit leaves the flow held and makes no event, whether it exceeds its threshold or not. A hit with ``|err|`` equal to ``v`` does not re-arm. Because ``thr = 3*v + (F << 4)`` is at least ``v``, a hit that exceeds is never within one deviation, so no report both trips and re-arms.
+
+A miss writes the new record with expiry 0, so every new record starts armed. The epoch advance and the silence clear act on the hold flags as in the base and change no outcome. ``cfg_holdoff`` and the ``HOLDOFF`` register keep their reset value and access and have no effect.
+
+While a flow is held its deviation does not fall, because every hit that keeps it held has ``|step| >= v``, and a trip leaves ``v`` at 1 (1/16 unit) or more. The sample is a whole latency unit (``s = sample << 4``), so a flow re-arms only on a sample that lies strictly within ``v`` of the mean. While ``v`` is 8 or less there may be no such sample until the mean or the deviation moves.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case on one record
+     - Outcome in the ECO revision
+   * - Trip
+     - Trip event from the updated record. The held bit is set.
+   * - Hit of a held flow that exceeds its threshold
+     - No event. The flow stays held.
+   * - Hit of a held flow with ``v <= |err| <= thr``
+     - No event. The flow stays held.
+   * - Hit of a held flow with ``|err| < v``
+     - No event. The held bit is cleared, and the next hit of the flow may trip.
+   * - Trip and re-arm on one report
+     - Cannot meet, because a report that exceeds is not within one deviation.
+   * - Hold-off expiry, ``t + cfg_holdoff`` reached or passed, coarse time wrapped
+     - No effect. A held flow stays held.
+   * - Epoch advance by 1 or more, with the record in the macros, in U1 or U2 or in flight
+     - The hold flags are cleared as in the base. The held bit is not changed.
+   * - Silence clear after 2^23 cycles without a report
+     - As the epoch advance. The held bit is not changed.
+   * - Eviction of a held flow
+     - Eviction event with the record as it stood. The held bit leaves with the record and is not exported.
+   * - New record written into the way of a held record
+     - Starts armed, whatever the victim's held bit was.
+   * - Evicted held flow reported again
+     - A new record, armed. Its next hit that exceeds trips.
+   * - Main reset
+     - Every record is invalid, so every flow starts armed with its next report.
+   * - Same-flow report 1 or 2 cycles after a trip, a re-arm or a fill
+     - Takes the held bit with the rest of the record from U1 or U2. A report 3 or more cycles behind reads it from the macros. The outcome is that of the sequential rule at any spacing.
+   * - Reports of the set's other flow
+     - Each way has its own held bit. A trip of one flow does not hold the other.

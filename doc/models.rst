@@ -13,6 +13,8 @@ Contents
 
 A sequential reference, a second copy of the set's state, applies the update rule of *Telemetry loop interface* (section Aggregation slice, Update rule) to each report in capture order, on the edge on which the pipeline applies it in S3. Both take the same choices for the abstracted arithmetic.
 
+The constant ``REARM`` selects the revision. At 0 the model follows the base rule. At 1 it follows the ECO revision (*Telemetry loop interface*, section ECO revision): each record carries a held bit, which a trip sets and a held hit within one deviation clears, and the free choice that stands for the expiry compare stands for ``|err| < v`` instead, never together with an exceed. The hold flags and their epoch clear stay as in the base, because the RTL keeps them.
+
 .. list-table::
    :header-rows: 1
 
@@ -26,6 +28,8 @@ A sequential reference, a second copy of the set's state, applies the update rul
      - the expiry field and its compare: whether the compare says "inside the hold-off" is a free choice in S3
    * - a packet counter in each record (modulo 3), so that a lost or repeated update is seen
      - class, byte count, peak depth and sample
+   * - the ECO revision's held bit in each record, forwarded with the record
+     - ``|err| < v``: a free choice in S3, like the expiry compare
    * - U1 and U2, the forward selects made in S2
      - S4, S5, the event queue, reset, configuration changes and the clear after 2^23 idle cycles
 
@@ -44,6 +48,7 @@ The model fixes these points, which the RTL must follow.
 #. On the edge on which S3 applies an epoch advance, the clear acts on every hold-flag flop, on the flag copy moving from S2 to S3, on the flag copy sampled from the flops into S2 on that edge (it samples the value before the clear), and on U2 as it is loaded from U1. U1 is loaded with the result of S3, which already includes the clear, and the written way's flags in the flops take that result too, so a trip of the report in S3 sets its flag even on the edge of its own clear.
 #. The report in S3 applies its own epoch clear to its forwarded flags before the hold test.
 #. A fill writes both hold flags of the victim way as 0, and U1 carries those zeros.
+#. In the ECO revision the held bit is a field of the record. It reaches S3 with the record from the read data, U1 or U2, through the same select, and a fill writes it 0. The epoch clear does not act on it.
 
 Properties
 ~~~~~~~~~~
@@ -67,7 +72,7 @@ Properties
 Runs
 ~~~~
 
-The whole model (three flows, a two-value counter and all epoch steps) had explored 3,520,000 states in 574 seconds on one thread, with 2,111,000 more queued and no violation, when it was stopped. It is therefore run in two cut-down configurations of the same file.
+The whole model (three flows, a two-value counter and all epoch steps) had explored 3,520,000 states in 574 seconds on one thread, with 2,111,000 more queued and no violation, when it was stopped. It is therefore run in two cut-down configurations of the same file for each revision.
 
 .. list-table::
    :header-rows: 1
@@ -90,8 +95,20 @@ The whole model (three flows, a two-value counter and all epoch steps) had explo
      - 372,572
      - 52 s
      - pass
+   * - ``record_pipeline_eco_data``
+     - as ``record_pipeline_data``, ECO rule
+     - epoch clear
+     - 314,049
+     - 19 s
+     - pass
+   * - ``record_pipeline_eco_hold``
+     - two flows, no counter, epoch advance by 0 or 1, ECO rule
+     - evictions, the packet count, and an epoch advance by 2 or more
+     - 756,943
+     - 58 s
+     - pass
 
-Times are for two threads and exclude the generation and compilation of the verifier (a few seconds).
+Times are for two threads and exclude the generation and compilation of the verifier (a few seconds). The ECO figures are those of one ``make model`` run. The ECO rule with an epoch advance by 2 as well passed once with 2,188,344 states in 252 seconds, too close to the five-minute limit to be part of ``make model``. The full clear acts only on the hold flags, which are the same in both revisions and are checked with it by ``record_pipeline_hold``, and never on the held bit.
 
 APB handshake
 -------------
@@ -204,7 +221,7 @@ The model refines *Telemetry loop specification*, section Registers and APB brid
 Counterexamples and tests
 -------------------------
 
-Each variant removes one decision or adds one requirement, and ``make model-variants`` passes only when every variant fails with the expected violation. Each variant fails within 3 seconds, after fewer than 70,000 states (the count varies between runs with two threads). Each violation is replayed by a test case in ``tests/cases/``.
+Each variant removes one decision or adds one requirement, and ``make model-variants`` passes only when every variant fails with the expected violation. Each variant fails within 5 seconds, after fewer than 150,000 states (the count varies between runs with two threads). Each violation is replayed by a test case in ``tests/cases/``. The variants with ``REARM`` at 1 check the ECO revision. The epoch clear must still reach every flag copy there, and the held bit must be forwarded from both U1 and U2.
 
 .. list-table::
    :header-rows: 1
@@ -228,6 +245,22 @@ Each variant removes one decision or adds one requirement, and ``make model-vari
    * - ``record_pipeline_no_forward_clear``
      - no epoch clear of U2
      - U2 forwards a flag set before a full clear
+     - ``model_pipeline_epoch_forward.txt``
+   * - ``record_pipeline_eco_no_held_forward``
+     - ECO, held bit taken from the read data instead of U1 and U2
+     - a held flow's report one cycle behind its trip sees the flow armed and writes the held bit back as 0
+     - ``eco_model_pipeline_held_one_behind.txt``
+   * - ``record_pipeline_eco_no_held_u2``
+     - ECO, held bit not taken from U2
+     - the same two cycles behind the trip
+     - ``eco_model_pipeline_held_two_behind.txt``
+   * - ``record_pipeline_eco_no_flight_clear``
+     - ECO, no epoch clear of in-flight flag copies
+     - a flag copy carried across a clear is written back
+     - ``model_pipeline_epoch_in_flight.txt``
+   * - ``record_pipeline_eco_no_forward_clear``
+     - ECO, no epoch clear of U2
+     - U2 forwards a flag set before a clear
      - ``model_pipeline_epoch_forward.txt``
    * - ``apb_no_main_ignore``
      - no ignore window in the main half
@@ -253,7 +286,7 @@ Each variant removes one decision or adds one requirement, and ``make model-vari
 Test case format
 ~~~~~~~~~~~~~~~~
 
-A test case is a text file of lines of words. A line starting with ``#`` says what the case replays. ``level`` names the testbench that replays it. In the slice cases, ``sets`` and ``config`` give the parameter and the configuration inputs, ``ev_ready 1`` holds the event port ready, ``cycle N report`` drives a report on the edge ``N`` cycles after the first one with the named fields of *Telemetry loop interface* (section Report builder), every other cycle has ``rpt_valid`` at 0, and ``run N`` gives the length. ``expect edge N`` names an event accepted on edge ``N`` with its kind, flow hash and packet count, and ``expect events N`` the number of events in the run. The testbench also compares every event with the reference model.
+A test case is a text file of lines of words. A line starting with ``#`` says what the case replays. ``level`` names the testbench that replays it. In the slice cases, ``sets`` and ``config`` give the parameter and the configuration inputs, ``ev_ready 1`` holds the event port ready, ``cycle N report`` drives a report on the edge ``N`` cycles after the first one with the named fields of *Telemetry loop interface* (section Report builder), every other cycle has ``rpt_valid`` at 0, and ``run N`` gives the length. ``expect edge N`` names an event accepted on edge ``N`` with its kind, flow hash and packet count, and ``expect events N`` the number of events in the run. The testbench also compares every event with the reference model. Cases whose names start with ``eco_`` hold only under the ECO rule and are replayed by the ECO revision's slice run ``rearm``.
 
 In the top cases, ``setup`` gives the state before each point of the sweep, and ``sweep`` steps the variable ``offset`` in ns. ``pclk N write`` or ``read`` starts an APB access with its setup phase on ``pclk`` edge ``N`` of the point, and ``at pclk N + T ns`` drives a reset input at that time. A reset at the pins is asserted asynchronously. ``expect`` lines give the outcome that every point of the sweep must show. The template write (``TPL_DATA``) is used because each execution adds 1 to the word index in ``TPL_ADDR`` [11:8], and the main reset clears it, so the index read afterwards counts the executions after the reset.
 
@@ -266,4 +299,4 @@ Running
    make model-variants
    make model MAIN_IGNORE=0
 
-The first command takes about 70 seconds, and the second about 20. The last runs the handshake without the main ignore window and must fail. Each run writes its Murphi source with the settings applied, the generated C, the verifier and its log to ``build/model/``. The verifier is compiled with ``-O2 -mcx16``. A run that exceeds 300 seconds, gives no result or finds a violation other than the expected one fails. Runs use two threads (``MODEL_THREADS``).
+The first command takes about 150 seconds, and the second about 25. The last runs the handshake without the main ignore window and must fail. Each run writes its Murphi source with the settings applied, the generated C, the verifier and its log to ``build/model/``. The verifier is compiled with ``-O2 -mcx16``. A run that exceeds 300 seconds, gives no result or finds a violation other than the expected one fails. Runs use two threads (``MODEL_THREADS``).

@@ -453,11 +453,102 @@ Scan flops are inserted by the flow and chains are stitched by location, balance
 ECO
 ---
 
-The ECO revision changes the re-arm rule. In the base, a tripped flow re-arms when its hold-off expires. In the ECO, it re-arms only once a hit's error magnitude is below one deviation (``|err| < v``, both before the update). The record's expiry field holds that state. Its lowest bit is set by a trip and cleared by such a hit, its other bits are written 0, and a flow is held while the bit is set. A new record starts armed. The hold flags, epoch and silence logic stay in place and no longer decide whether a flow is held.
+The ECO revision changes the re-arm rule. In the base, a tripped flow re-arms when its hold-off expires. In the ECO, it re-arms only on a hit whose error magnitude is below one deviation (``|err| < v``, both taken before the update). Bit 0 of the record's expiry field is the held bit. A trip sets it, a hit of a held flow with ``|err| < v`` clears it, and every other hit keeps it. The other seven bits are written 0, and a new record starts with the bit clear. A flow is held exactly while the bit is set, however long it stays silent, so ``cfg_holdoff`` has no effect. The hold flags, epoch and silence logic stay in place and no longer decide whether a flow is held. *Telemetry loop interface*, section ECO revision, gives the rule and the outcome wherever a trip, a re-arm, an eviction, a new record, an epoch clear or the silence clear meet on one record.
 
-The ECO is a script on the routed slice database, carried by all four instances. The outline, pins, macros and clock tree are frozen, and at most 200 cells may be added or moved in each slice. The new compare is a 20-bit magnitude compare beside the existing threshold compare, and with the field write and the hold select it is planned at about 100 cells. No new flop is needed, because the state lives in the record. The base revision keeps 50 ps of the record loop for the extra mux level, and keeps about 40 um2 of free sites beside the update logic, room for 200 cells at half density. The ECO revision is a variant (``variant=eco``) of the same sign-off configurations and is held to the same limits.
+The held bit is part of the record, so U1 and U2 carry it to a same-flow report one or two cycles behind together with the mean and deviation, and no flop is added. No compare is added either. For its two cases the deviation step already forms ``s - m - v`` and ``m - s - v``, and both are negative exactly when ``|err| < v``, so the re-arm test is the AND of two existing sign bits. In each way's update logic the change is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Base
+     - ECO
+   * - held
+     - hold flag of the epoch's parity and the 8-bit expiry compare
+     - expiry bit 0 of the record after the forward mux
+   * - re-arm
+     - expiry passed
+     - signs of ``s - m - v`` and ``m - s - v`` both negative
+   * - expiry written on a hit
+     - ``(t + cfg_holdoff) mod 256`` on a trip, else kept
+     - bit 0: trip, or held and not re-armed; bits 7 to 1: 0
+
+That is an AND, an AND-OR and a new source for the held select in each of the two ways, and seven write-data bits of each way tied to 0. The new term starts at the deviation step's sign bits, which already end inside the record loop, and adds two gate levels before the write pin of expiry bit 0. The expiry compare, the hold-flag logic, the epoch and silence logic and the hold-off adder no longer reach an output in the ECO revision.
+
+The ECO is a script on the routed slice database, carried by all four instances. The outline, pins, macros and clock tree are frozen, and at most 200 cells may be added or moved in each slice. The base revision keeps 50 ps of the record loop and about 40 um2 of free sites beside the update logic, room for 200 cells at half density. The ECO revision is a variant (``variant=eco``) of the same sign-off configurations and is held to the same limits. Its RTL and testbenches are the frozen ones with the patches in ``eco/`` applied. ``make eco-source`` writes that copy to ``build/eco/src/``, and ``designs/*.eco.json`` name it.
+
+Verification of the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the ECO revision's copy the reference model holds both rules, selected by ``REARM_RULE`` in ``slice_model_pkg``, which is set to the ECO rule there. Its testbenches place samples against the model's mean and deviation at the moment a report is driven, so a report can lie just beyond one deviation, exactly on it or one sixteenth inside it. These runs are added or changed in that revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases
+   * - slice ``rearm``
+     - The two counterexamples of the record pipeline model's ECO variants (``eco_model_pipeline_held_one_behind`` and ``eco_model_pipeline_held_two_behind``). A trip held past its old expiry (hold-offs of 16 and 127 ticks, outliers 15 to 300 ticks later, across 8-bit wraps and epoch clears, with and without other traffic), then reports just beyond one deviation, one exactly on it and an outlier right after it (all held), and one inside it (re-arm), on either side and 1 to 3 cycles apart, followed by an outlier that trips. A held flow evicted, the flow that takes its way and the refilled flow, each tripped 1 to 3 cycles later. Trips and re-arms back to back in either way beside the other way's flow.
+   * - slice ``rearm_random``
+     - Five flows in two sets with random configuration, each sample an outlier, just beyond, on or inside one deviation, or plain, 1 to 3 cycles apart. At least 100 re-arms and 100 trips are required.
+   * - slice ``silence``
+     - After the silence of 2^23 cycles the flow is still held, then re-arms and trips.
+   * - top ``rearm``
+     - The base hold-off cases, in which every flow trips once and stays held. Then on each pipe a flow trips, stays held 19 and 299 ticks later, re-arms, trips, re-arms and trips back to back, is evicted while held and refilled, and the flow that took its way and the refilled flow both trip. Pipe P's words have P mod 3 idle cycles between them.
+
+The base runs stay in the ECO revision. Where a base run expects a trip, or a held report, on the strength of the expiry, the report need only exceed its threshold, because the ECO rule may still hold a flow that the base rule re-arms. The model then decides between a trip and a held report, and every event is compared with it. The top testbench is at the limit of twelve runs, so its ``rearm`` run takes the place of ``holdoff`` and runs the hold-off cases first.
+
+In the sign-off runs ``aggregation_slice-eco`` and ``telemetry_loop-eco`` with the checks lock, design and bench, all twelve runs of each testbench pass, with 26.5 s and 13.3 s of simulation. In ``aggregation_slice-eco`` with the checks coverage and mutants, the ECO slice covers all 325 lines and 115 branches, and its runs catch all 30 drawn mutants and all 20 in control logic. Three more were proved equivalent, two in the epoch logic and one in a shift select. No drawn mutant lies in the held or re-arm terms, so each of the changes below was made in a copy of the ECO RTL, or of the model, and the runs named fail on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Failing runs
+   * - base RTL, with the ECO testbenches
+     - slice ``rearm``, ``rearm_random`` and ``silence``, top ``rearm``
+   * - held bit taken from the read data instead of U1 and U2
+     - slice ``rearm`` (case ``eco_model_pipeline_held_one_behind`` among others) and ``rearm_random``, top ``rearm``
+   * - held bit not taken from U2
+     - slice ``rearm`` (case ``eco_model_pipeline_held_two_behind`` among others) and ``rearm_random``
+   * - re-arm on the sign of ``s - m - v`` alone
+     - slice ``rearm`` and ``rearm_random``
+   * - re-arm on any hit that does not exceed
+     - slice ``rearm`` and ``rearm_random``
+   * - re-arm at ``|err| <= v``
+     - slice ``rearm`` and ``rearm_random``
+   * - new record keeping the victim's held bit
+     - slice ``rearm`` and ``rearm_random``, top ``rearm``
+   * - reference model re-arming at ``|err| <= v``, against the ECO RTL
+     - slice ``rearm`` and ``rearm_random``
 
 Verification
 ------------
 
 A cycle-exact reference model of the slice in SystemVerilog comes before the RTL and serves the slice and top testbenches. The slice testbench measures the event latency (the edge on which an event is accepted minus the edge on which its report was captured) on every run without back-pressure, and the limit ``bench_max_event_latency_cycles`` holds it to 6. The top testbench's sustained workload measures the throughput, 4.0 reports per cycle at full load, and gives the activity for power. The slice's record pipeline and the APB handshake are model-checked in Murphi. Each finding of the design review has a test or run, listed in *Telemetry loop design review*.
+
+APB handshake cases
+~~~~~~~~~~~~~~~~~~~
+
+The top testbench replays each counterexample of the APB handshake model as a sweep of the reset pulse against the access, as its case in ``tests/cases/`` describes it. The cases ``model_apb_short_main_reset``, ``model_apb_early_error`` and ``model_apb_read_across_main_reset`` are runs of their own (``apb_short_main_reset``, ``apb_early_error`` and ``apb_read_across_main_reset``), and ``model_apb_access_after_apb_reset`` is part of ``apb_cross``. Every answer is checked against *Telemetry loop interface*, section Where requests meet. The request of the access under test can rise only on the ``pclk`` edge that ends its setup phase, and the main half cannot execute it within 4 ns of that edge. An access with ``rst_n`` low at any time in that interval must therefore complete with ``apb_slverr`` and have no effect. Each of the three runs also fails unless its sweep shows both sides of the race that the model found: an error acknowledge and an execution after the pulse for the writes, and for the read an error acknowledge and a read answered with its own data across the pulse.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The base revision's latest mutant draws (sign-off runs ``aggregation_slice-base``, ``report_formatter-base`` and ``top-mutants-2``) leave the survivors below. The slice has none. No survivor can change the ports of its level, so none gets a test. Each was also applied to every instance of its module in a copy of the RTL and run through all twelve runs of the top testbench, and every run passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Why no test catches it
+   * - ``report_formatter``
+     - 1: enable of the clock gate ``u_packer.u_pend_gate`` stuck at 1
+     - The gate loads the pending first record of a beat and its beat number from the pack-stage registers, which are loaded only with a record. An extra load copies the values already held, and the second record of a beat is written with the pending values of the edge before, which are the same. Only the FIFO write address while the write enable is low, from power-on to the first record, and the pending record after a second one, which nothing reads before the next first record loads it again, differ.
+   * - ``telemetry_loop``
+     - 96: ``~rst_n`` stuck at 1 in the load enable of the ``DROPS`` counter (``u_drops.count_load``)
+     - The counter is clocked on every edge instead of only when it moves. Outside reset its sum is then 0, and it loads its own value.
+   * - ``telemetry_loop``
+     - 106: ``test_mode`` inverted in the event port enable of ``u_slice0``
+     - In ``func`` the slice's ``ev_valid`` falls as soon as the synchronized reset asserts instead of one edge later, so an event that the formatter would take on the first reset edge stays in the slice. That event reaches only the formatter's skid buffer, which is cleared on the next edge together with the slice's queue and the counters. In ``test_mode`` the formatter's ``ev0_ready`` falls with ``rst_n``, so no event crosses either way, and after a release the queue is empty until a report reaches it. At the slice's own ports the change is seen, and the slice run ``reset`` fails on it.

@@ -2,8 +2,11 @@
 
 const
   -- 0 as specified, 1 without U2, 2 without the epoch clear of in-flight flag copies,
-  -- 3 without the epoch clear of U1 and U2, 4 without forwarding of valid and LRU bits
+  -- 3 without the epoch clear of U1 and U2, 4 without forwarding of valid and LRU bits,
+  -- 5 (ECO) without forwarding of the held bit, 6 (ECO) without forwarding of the held bit from U2
   VARIANT: 0;
+  -- re-arm rule: 0 base (hold flags and expiry), 1 ECO (held bit in the record, re-arm within one deviation)
+  REARM: 0;
   FLOWS: 3;
   COUNT_LIMIT: 1;
   EPOCH_STEPS: 3;
@@ -18,6 +21,7 @@ type
   record_t: record
     tag: flow_t;
     count: count_t;
+    held: boolean;
   end;
 
   flags_t: array[parity_t] of boolean;
@@ -95,7 +99,8 @@ var
   ref_bits: set_bits_t;
   ref_last_parity: parity_t;
 
--- update rule, applied to a view of the set
+-- update rule, applied to a view of the set; before_expiry is the expiry compare in the base rule and
+-- the test |err| < v in the ECO rule
 procedure apply(report: report_t; exceed: boolean; before_expiry: boolean;
                 var last: parity_t; var view: view_t; var result: result_t);
 var
@@ -143,13 +148,21 @@ begin
     else
       held_parity := 1 - parity;
     end;
-    held := view.bits.flags[way][held_parity] & before_expiry;
+    if REARM = 1 then
+      held := view.data[way].held;
+    else
+      held := view.bits.flags[way][held_parity] & before_expiry;
+    end;
     if exceed & !held then
       view.bits.flags[way][parity] := true;
+      view.data[way].held := REARM = 1;
       result.event.kind := TRIP;
       result.event.flow := view.data[way].tag;
       result.event.count := view.data[way].count;
     else
+      if REARM = 1 & held & before_expiry then
+        view.data[way].held := false;
+      end;
       result.event.kind := NONE;
     end;
   else
@@ -170,6 +183,7 @@ begin
     end;
     view.data[way].tag := report.flow;
     view.data[way].count := 1 % (COUNT_LIMIT + 1);
+    view.data[way].held := false;
     view.bits.valid[way] := true;
     view.bits.flags[way][0] := false;
     view.bits.flags[way][1] := false;
@@ -270,6 +284,10 @@ begin
           undefine view.data[w];
         end;
         view.bits.flags[w] := s3.bits.flags[w];
+      end;
+      if (VARIANT = 5 & (s3.select_u1[w] | s3.select_u2[w])) | (VARIANT = 6 & !s3.select_u1[w] & s3.select_u2[w]) then
+        -- the held bit taken from the read data, which misses the last two writes
+        view.data[w].held := s3.bits.valid[w] & s3.rdata[w].held;
       end;
       if VARIANT = 4 then
         view.bits.valid[w] := s3.bits.valid[w];
@@ -381,7 +399,7 @@ end;
 
 ruleset exceed: boolean; before_expiry: boolean do
   rule "clk edge, no report"
-    s3.report.valid | (!exceed & !before_expiry)
+    (s3.report.valid | (!exceed & !before_expiry)) & !(REARM = 1 & exceed & before_expiry)
   ==>
   var
     incoming: report_t;
@@ -394,7 +412,7 @@ end;
 
 ruleset flow: flow_t; step: step_t; exceed: boolean; before_expiry: boolean do
   rule "clk edge, report captured"
-    s3.report.valid | (!exceed & !before_expiry)
+    (s3.report.valid | (!exceed & !before_expiry)) & !(REARM = 1 & exceed & before_expiry)
   ==>
   var
     incoming: report_t;
@@ -439,7 +457,7 @@ invariant "macros and flops match the sequential rule"
   last_parity = ref_last_parity &
   forall w: way_t do
     (bits.valid[w] ->
-      (macro[w].tag = ref_macro[w].tag & macro[w].count = ref_macro[w].count &
+      (macro[w].tag = ref_macro[w].tag & macro[w].count = ref_macro[w].count & macro[w].held = ref_macro[w].held &
        bits.flags[w][0] = ref_bits.flags[w][0] & bits.flags[w][1] = ref_bits.flags[w][1]))
   end;
 

@@ -24,3 +24,8 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_max_event_latency_cycles"
 max = 6
+
+# outline at the specification's 56% utilization: placed cell and macro area over 0.56, plus the core margin
+[[goal]]
+figure = "die_area_um2"
+max = 11951

@@ -1,5 +1,4 @@
-include = ["signoff/aggregation_slice.limits.toml", "signoff/aggregation_slice.sources.toml"]
-design = "designs/aggregation_slice.json"
+include = ["signoff/aggregation_slice.limits.toml", "signoff/aggregation_slice.sources.toml", "signoff/aggregation_slice.$variant.toml"]
 name = "aggregation_slice-$variant"
 
 # the silence run waits 2^23 idle cycles for the hold flags to clear, which the gate-level simulation does not
@@ -8,11 +7,6 @@ patience = 2
 
 [vars]
 variant = "base"
-
-[files]
-synth = "build/aggregation_slice/signoff/synth.v"
-odb = "build/aggregation_slice/signoff/final.odb"
-gds = "build/aggregation_slice/signoff/final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -20,3 +20,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at the specification's 56% utilization: placed cell and macro area over 0.56, plus the core margin
+[[goal]]
+figure = "die_area_um2"
+max = 16694

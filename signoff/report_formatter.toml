@@ -1,14 +1,8 @@
-include = ["signoff/report_formatter.limits.toml", "signoff/report_formatter.sources.toml"]
-design = "designs/report_formatter.json"
+include = ["signoff/report_formatter.limits.toml", "signoff/report_formatter.sources.toml", "signoff/report_formatter.$variant.toml"]
 name = "report_formatter-$variant"
 
 [vars]
 variant = "base"
-
-[files]
-synth = "build/report_formatter/signoff/synth.v"
-odb = "build/report_formatter/signoff/final.odb"
-gds = "build/report_formatter/signoff/final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

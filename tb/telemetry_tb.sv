@@ -626,6 +626,9 @@ module telemetry_tb;
       "collectors": run_collectors();
       "holdoff": run_holdoff();
       "random": run_random();
+      "apb_short_main_reset": run_apb_short_main_reset();
+      "apb_early_error": run_apb_early_error();
+      "apb_read_across_main_reset": run_apb_read_across_main_reset();
       default: check.fail(cycle, $sformatf("unknown run %s", test));
     endcase
     finish_run();
@@ -1978,6 +1981,164 @@ module telemetry_tb;
       wait_main_ready();
     end
     drain_and_check();
+  endtask
+
+  // the handshake model's cases as runs of their own. a point's request can rise only on pclk edge 1,
+  // and the main half cannot execute it before 4 ns after that edge, so with rst_n low at any time in
+  // between, the access was raised and not executed: it must end with slverr and never be executed
+  function automatic bit reset_meets_request(real offset, real width);
+    return offset <= 14.0 && offset + width >= 10.0;
+  endfunction
+
+  // model_apb_short_main_reset (6 ns) and model_apb_early_error (2 ns): a TPL_DATA write against a short
+  // rst_n pulse, and the word index read at pclk 40, which counts the executions after the pulse
+  task automatic sweep_write_against_main_pulse(string name, real width);
+    int points;
+    int refused;
+    int error_answers;
+    int executed_before;
+    int executed_after;
+    points = 0;
+    refused = 0;
+    error_answers = 0;
+    executed_before = 0;
+    executed_after = 0;
+    for (real offset = -25.0; offset <= 15.01; offset += 0.5) begin
+      bit done;
+      bit err;
+      logic [31:0] data;
+      real answered;
+      bit read_done;
+      bit read_err;
+      logic [31:0] index;
+      real unused;
+      case_setup(0);
+      fork
+        main_pulse(30.0 + offset, width);
+        begin
+          repeat (3) @(posedge pclk);
+          case_access(1, ADDR_TPL_DATA, 32'h5A5A_5A5A, done, err, data, answered);
+          case_bus_idle();
+        end
+      join
+      check.main_reset();
+      if (!done || answered > point_edge0 + 400.1) begin
+        check.fail(cycle, $sformatf("%s offset %0.1f: write not answered before pclk 40", name, offset));
+      end
+      case_wait_edge(40, name, offset);
+      case_access(0, ADDR_TPL_ADDR, 32'h0, read_done, read_err, index, unused);
+      case_bus_idle();
+      if (!read_done || read_err) begin
+        check.fail(cycle, $sformatf("%s offset %0.1f: TPL_ADDR read at pclk 40 done %0d slverr %0d", name, offset,
+                                    read_done, read_err));
+      end else if (index != 32'h0 && index != 32'h100) begin
+        check.fail(cycle, $sformatf("%s offset %0.1f: TPL_ADDR %08h after one write", name, offset, index));
+      end else if (err && index != 32'h0) begin
+        check.fail(cycle, $sformatf("%s offset %0.1f: write answered with slverr and executed", name, offset));
+      end else if (reset_meets_request(offset, width) && (!err || index != 32'h0)) begin
+        check.fail(cycle, $sformatf("%s offset %0.1f: request raised in the main reset, slverr %0d, TPL_ADDR %08h",
+                                    name, offset, err, index));
+      end
+      check.regs.tpl_word = index[11:8];
+
+      // refused at once, answered by the error acknowledge, or executed before or after the pulse
+      points++;
+      if (err && answered < point_edge0 + 20.1) refused++;
+      else if (err) error_answers++;
+      else if (index == 32'h100) executed_after++;
+      else executed_before++;
+    end
+    $display("NOTE %s: %0d points, %0d refused at once, %0d error acknowledges, %0d executed before and %0d after the pulse",
+             name, points, refused, error_answers, executed_before, executed_after);
+    if (error_answers == 0 || executed_after == 0) begin
+      check.fail(cycle, $sformatf("%s: race not reached (%0d error acknowledges, %0d executed after the pulse)", name,
+                                  error_answers, executed_after));
+    end
+  endtask
+
+  // model_apb_read_across_main_reset: a HOLDOFF read (0x25) against a 2 ns rst_n pulse, and a second read
+  // at pclk 40, which must find the reset value
+  task automatic sweep_read_against_main_pulse();
+    string name;
+    int points;
+    int answered_across;
+    int error_answers;
+    name = "model_apb_read_across_main_reset";
+    points = 0;
+    answered_across = 0;
+    error_answers = 0;
+    for (real offset = 0.0; offset <= 30.01; offset += 0.5) begin
+      bit done;
+      bit err;
+      logic [31:0] data;
+      real answered;
+      bit second_done;
+      bit second_err;
+      logic [31:0] second;
+      real unused;
+      case_setup(1);
+      fork
+        main_pulse(30.0 + offset, 2.0);
+        begin
+          repeat (3) @(posedge pclk);
+          case_access(0, ADDR_HOLDOFF, 32'h0, done, err, data, answered);
+          case_bus_idle();
+        end
+      join
+      check.main_reset();
+      if (!done || answered > point_edge0 + 400.1) begin
+        check.fail(cycle, $sformatf("%s offset %0.1f: read not answered before pclk 40", name, offset));
+      end else if (err ? data != 32'h0 : data != 32'h25 && data != 32'h10) begin
+        check.fail(cycle, $sformatf("%s offset %0.1f: slverr %0d data %08h", name, offset, err, data));
+      end else if (reset_meets_request(offset, 2.0) && !err) begin
+        check.fail(cycle, $sformatf("%s offset %0.1f: request raised in the main reset answered with data %08h", name,
+                                    offset, data));
+      end else if (offset + 2.0 >= 10.0 && !err && data == 32'h10) begin
+        check.fail(cycle, $sformatf("%s offset %0.1f: read executed again after the reset", name, offset));
+      end
+      case_wait_edge(40, name, offset);
+      case_access(0, ADDR_HOLDOFF, 32'h0, second_done, second_err, second, unused);
+      case_bus_idle();
+      if (!second_done || second_err || second != 32'h10) begin
+        check.fail(cycle, $sformatf("%s offset %0.1f: read at pclk 40 done %0d slverr %0d data %08h, expected 00000010",
+                                    name, offset, second_done, second_err, second));
+      end
+
+      // an acknowledge that crosses the reset, or the error acknowledge of the request still raised
+      points++;
+      if (!err && data == 32'h25 && offset > 14.0 && answered > point_edge0 + offset) answered_across++;
+      if (err && answered > point_edge0 + 20.1) error_answers++;
+    end
+    $display("NOTE %s: %0d points, %0d answered with their own data across the pulse, %0d error acknowledges", name,
+             points, answered_across, error_answers);
+    if (answered_across == 0 || error_answers == 0) begin
+      check.fail(cycle, $sformatf("%s: race not reached (%0d answered across the pulse, %0d error acknowledges)", name,
+                                  answered_across, error_answers));
+    end
+  endtask
+
+  task automatic run_apb_short_main_reset();
+    master_abort = 0;
+    sweep_write_against_main_pulse("model_apb_short_main_reset", 6.0);
+    main_reset(4);
+    wait_main_ready();
+    check_all_registers();
+  endtask
+
+  task automatic run_apb_early_error();
+    master_abort = 0;
+    sweep_write_against_main_pulse("model_apb_early_error", 2.0);
+    main_reset(4);
+    wait_main_ready();
+    check_all_registers();
+  endtask
+
+  task automatic run_apb_read_across_main_reset();
+    master_abort = 0;
+    sweep_read_against_main_pulse();
+    main_reset(4);
+    wait_main_ready();
+    check_all_registers();
   endtask
 
 endmodule

@@ -1,0 +1,33 @@
+design = "designs/aggregation_slice.eco.json"
+
+[files]
+synth = "build/aggregation_slice/signoff/eco/synth.v"
+odb = "build/aggregation_slice/signoff/eco/final.odb"
+gds = "build/aggregation_slice/signoff/eco/final.gds"
+
+# the ECO is a script on the signed-off base database: outline, pins, macros, clock tree and every base
+# cell's place stay as they were
+[frozen]
+start = "build/aggregation_slice/signoff/final.odb"
+keep = ["outline", "pins", "pin_order", "ports", "clock_tree", "placement"]
+except = [
+  "_39969_", "_39967_", "hold6113", "_36641_", "_36640_", "hold6912", "_47376_",
+  "place4376", "place4377", "place4378", "place4379", "place4380", "place4381", "place4382", "place4383",
+  "place4384", "place4385", "place4386",
+]
+reason = """Base gates and buffers that the re-arm rule leaves without loads (the old hold-off compare and the \
+buffers of the expiry write data, which is now held at 0), removed by the ECO. The rule's own cells (eco_*) \
+are added in free sites beside the update logic with every base cell locked, so no base cell moves."""
+
+# the specification's ECO budget per slice
+[[goal]]
+figure = "eco_cells_added_or_moved"
+value = "cells_added + cells_moved"
+max = 200
+
+# the budget seen to fail once: 201 cells more than the routed ECO
+[[fault]]
+name = "eco_over_budget"
+build = "openroad -exit -no_init -no_splash -threads 1 tests/faults/eco_extra_cells.tcl"
+fails = "goals"
+needs = ["build/aggregation_slice/signoff/eco/final.odb"]
