@@ -40,6 +40,11 @@ proc report_slack {stage} {
   report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
 }
 
+# a level's own settings for the repair session
+if {[env_var_exists_and_non_empty ECO_SETUP_TCL]} {
+  source $::env(ECO_SETUP_TCL)
+}
+
 report_slack "before repair"
 
 
@@ -270,10 +275,7 @@ proc route_changes {block} {
   utl::error FLW 505 "detailed route still stops with DRT-1231 after [expr {$attempt - 1}] attempts"
 }
 
-# Violations that the router keeps are cleared by routing every signal net afresh from its guides. At the
-# top, the repair's cells in the builder strip left 208 violations, 198 of them clock nets 27 nm from an
-# M2 rail, which the later passes kept and which came back when only those nets were routed afresh, with
-# or without their non-default rule (run top-route-14).
+# Violations that the router keeps are cleared by routing every signal net afresh from its guides.
 set violations [route_changes $block]
 if {$violations > 0} {
   set destroyed 0

@@ -41,10 +41,14 @@ ECO_HOLD_MARGIN := 8
 # left one clock-gate enable 63 ps short and four hold misses up to 20 ps at FF on its own extraction of
 # the rerouted nets (run formatter-eco-3).
 FLOW_ECO_ROUNDS_report_formatter := 2
-# The top's repair ECO left 208 router violations in the builder strip, the same 208 whether the nets in
-# violation or every signal net were routed afresh (run top-route-14), so the routed top goes to sign-off
-# without it.
-FLOW_ECO_telemetry_loop := off
+# The top's first round split a builder's clock leaf, and on its own extraction a shift path inside that
+# builder kept 0.1 ps of hold at FF (run top-signoff-3).
+FLOW_ECO_ROUNDS_telemetry_loop := 2
+# The top's repair session sets the global router's layers, which live in the session and whose absence
+# left 208 router violations in the builder strip (run top-route-14), and the shift-mode removal check at
+# the reset synchronizers (flow/telemetry_loop/eco_setup.tcl). The partitions' repair rounds routed clean
+# without the layer settings and keep their signed-off databases.
+FLOW_ECO_SETUP_telemetry_loop := flow/telemetry_loop/eco_setup.tcl
 
 # files that a level's own clock-tree hook sources, and settings of its own, which its stage key covers too
 FLOW_CTS_FILES_report_formatter := flow/clock_split.tcl flow/clock_attach.tcl
@@ -191,9 +195,9 @@ build/$(1)/stamps/timing.done: build/$(1)/stamps/final.done
 # repair ECO on the routed database with sign-off's parasitics, then the final stage again as the variant
 # repair, whose database and GDS sign-off reads
 build/$(1)/stamps/repair.key: build/$(1)/stamps/final.key FORCE
-	@printf 'ECO_SETUP_MARGIN: %s\nECO_HOLD_MARGIN: %s\nDONT_USE_CELLS: %s\n$(if $(FLOW_ECO_$(1)),ECO: $(FLOW_ECO_$(1))\n)$(if $(FLOW_ECO_ROUNDS_$(1)),ROUNDS: $(FLOW_ECO_ROUNDS_$(1))\n)' \
+	@printf 'ECO_SETUP_MARGIN: %s\nECO_HOLD_MARGIN: %s\nDONT_USE_CELLS: %s\n$(if $(FLOW_ECO_$(1)),ECO: $(FLOW_ECO_$(1))\n)$(if $(FLOW_ECO_ROUNDS_$(1)),ROUNDS: $(FLOW_ECO_ROUNDS_$(1))\n)$(if $(FLOW_ECO_SETUP_$(1)),SETUP: $(FLOW_ECO_SETUP_$(1))\n)' \
 	  $(ECO_SETUP_MARGIN) $(or $(ECO_HOLD_MARGIN_$(1)),$(ECO_HOLD_MARGIN)) '$(FLOW_CTS_DONT_USE)' \
-	  | $(PYTHON_EXE) flow/stage_key.py --out $$@ --after $$< flow/eco_repair.tcl
+	  | $(PYTHON_EXE) flow/stage_key.py --out $$@ --after $$< flow/eco_repair.tcl $(FLOW_ECO_SETUP_$(1))
 
 build/$(1)/stamps/eco.done: build/$(1)/stamps/repair.key build/$(1)/stamps/timing.done
 	mkdir -p build/$(1)/results/asap7/$(1)/repair build/$(1)/logs/asap7/$(1)/repair
@@ -212,7 +216,7 @@ else
 	  $$(call orfs,$(1)) DONT_USE_CELLS='$(FLOW_CTS_DONT_USE)' run RUN_SCRIPT=$$(CURDIR)/flow/eco_repair.tcl \
 	    RUN_LOG_NAME_STEM=$$$$stem ECO_ODB=$$$$odb ECO_SDC=$$(CURDIR)/$(3) ECO_SPEF_SLOW=$$$$slow ECO_SPEF_FAST=$$$$fast \
 	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(or $(ECO_HOLD_MARGIN_$(1)),$(ECO_HOLD_MARGIN)) \
-	    ECO_THREADS=$(FLOW_THREADS) ECO_OUT=$$$$out || exit 1; \
+	    ECO_THREADS=$(FLOW_THREADS) ECO_OUT=$$$$out $(if $(FLOW_ECO_SETUP_$(1)),ECO_SETUP_TCL=$$(CURDIR)/$(FLOW_ECO_SETUP_$(1))) || exit 1; \
 	  odb=$$$$out; slow=$$$${out%.odb}.spef; fast=$$$$slow; \
 	done
 endif

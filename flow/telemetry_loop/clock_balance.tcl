@@ -46,6 +46,35 @@ namespace eval ::clock_balance {
     return [expr {[um_of $y] < [south_limit]}]
   }
 
+  # the group whose driver (top_clock_south or top_clock_north) feeds a register's clock pin, found by
+  # walking the tree up through buffers, inverters and clock gates
+  proc tree_group {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+      switch -- [$net getName] {
+        top_clock_south_clk { return south }
+        top_clock_north_clk { return north }
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      set input NULL
+      foreach pin {A CLK} {
+        set input [$inst findITerm $pin]
+        if {$input ne "NULL"} {
+          break
+        }
+      }
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+    utl::error FLW 434 "no clock group drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+
   proc group_names {} {
     variable partitions
     return [concat south north $partitions]
@@ -76,7 +105,7 @@ namespace eval ::clock_balance {
         if {[[$inst getMaster] isBlock]} {
           set group [$inst getName]
         } else {
-          set group [expr {[is_south $inst] ? "south" : "north"}]
+          set group [tree_group [sta::sta_to_db_pin $pin]]
         }
         dict for {corner time} $corners {
           set ps [expr {$time * 1e12}]

@@ -35,19 +35,18 @@ utl::info FLW 413 "partition clock pins detached: $::partition_clock_pins"
 # trunk feeds the north driver and post_cts.tcl balances the two with the partitions.
 source [file join [file dirname [info script]] clock_balance.tcl]
 set clk_net [$block findNet clk]
-set sinks {south {} north {}}
+set loads {}
 foreach iterm [$clk_net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    continue
+  if {![$iterm isOutputSignal]} {
+    lappend loads $iterm
   }
-  set group [expr {[::clock_balance::is_south [$iterm getInst]] ? "south" : "north"}]
-  dict lappend sinks $group $iterm
 }
-foreach group {south north} {
-  set loads [dict get $sinks $group]
-  if {![llength $loads]} {
-    utl::error FLW 414 "no $group registers on clk"
-  }
+
+# Each register joins the nearer of the two groups' centres. The channel between slices 0 and 1 reaches
+# down to the builder strip, and by height alone builder 0's registers at its mouth joined the north group,
+# on a leaf 120 um from its driver with 131.7 ps of clock slew (run top-signoff-2). The groups start from
+# the slices' lower edge and are refined until no register changes side.
+proc group_centre {loads} {
   set sum_x 0
   set sum_y 0
   foreach iterm $loads {
@@ -55,8 +54,55 @@ foreach group {south north} {
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
+  return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+}
+
+set side {}
+foreach iterm $loads {
+  dict set side $iterm [expr {[::clock_balance::is_south [$iterm getInst]] ? "south" : "north"}]
+}
+for {set round 1} {$round <= 20} {incr round} {
+  set sinks {south {} north {}}
+  dict for {iterm group} $side {
+    dict lappend sinks $group $iterm
+  }
+  set centres {}
+  foreach group {south north} {
+    if {![llength [dict get $sinks $group]]} {
+      utl::error FLW 414 "no $group registers on clk"
+    }
+    dict set centres $group [group_centre [dict get $sinks $group]]
+  }
+  set moved 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    foreach group {south north} {
+      lassign [dict get $centres $group] centre_x centre_y
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set nearest $group
+      }
+    }
+    if {[dict get $side $iterm] ne $nearest} {
+      dict set side $iterm $nearest
+      incr moved
+    }
+  }
+  utl::info FLW 416 "clock grouping round $round: $moved registers change group"
+  if {!$moved} {
+    break
+  }
+}
+if {$moved} {
+  utl::error FLW 417 "clock groups still change after $round rounds"
+}
+foreach group {south north} {
+  set loads [dict get $sinks $group]
+  lassign [dict get $centres $group] centre_x centre_y
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] top_clock_$group]
-  $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  $buffer setLocation $centre_x $centre_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $clk_net
   set net [odb::dbNet_create $block top_clock_${group}_clk]

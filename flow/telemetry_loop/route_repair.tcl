@@ -3,6 +3,8 @@
 # parasitics first, and the stock repair on placement parasitics follows.
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M4-M7
+# M6 at the builder strip's extracted capacitance (grt_balance.tcl)
+set_layer_rc -layer M6 -capacitance 0.26
 global_route -allow_congestion
 estimate_parasitics -global_routing
 repair_design

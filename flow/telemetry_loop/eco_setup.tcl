@@ -1,0 +1,13 @@
+# The global router's layer settings live in the session, not in the database. Without the platform's
+# (clock nets from M4, 0.25 adjustment), the nets that the repair routed afresh took their clock wires on
+# M2 beside the rails, and the detailed route kept 208 violations, 198 of them clock-to-rail spacing
+# (run top-route-14).
+source $::env(FASTROUTE_TCL)
+
+# the shift-mode removal check at the reset synchronizers, set up as pre_grt.tcl does, so that the repair
+# covers it on the routed clock arrivals (-11.0 ps at FF, run top-signoff-2)
+set reset_ports [get_ports {rst_n preset_n}]
+set reset_clear [get_pins {u_main_reset.stage*/RESETN u_apb_reset.stage*/RESETN}]
+unset_path_exceptions -hold -from $reset_ports -to $reset_clear
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival pclk] -min 0 [get_ports preset_n]
