@@ -28,3 +28,6 @@ function: eco-source
 -include mk/own_checks.mk
 -include mk/signoff.mk
 -include mk/eco_source.mk
+-include mk/eco_flow.mk
+-include mk/top_eco.mk
+-include mk/handoff.mk

@@ -8,27 +8,39 @@ Two revisions are delivered, the base and the ECO. They differ only in the re-ar
 Views
 -----
 
-Each revision is delivered with these views, built from the repository by its Makefile.
+``make handoff`` builds the views of both revisions from the signed-off databases and sign-off's runs that ``make signoff`` leaves, one folder for each revision (``build/handoff/base`` and ``build/handoff/eco``, with a ``MANIFEST`` of checksums). None of them is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Contents
-   * - GDS
-     - the top-level layout with the five partition instances and all macros merged
-   * - LEF
-     - abstract of the top: outline, signal pins, supply pins and obstructions on M1 to M7
-   * - Liberty
-     - timing of the top at SS and at FF, one file for each corner
-   * - netlist
-     - gate netlists of the top and of each partition
-   * - SPEF
-     - extracted parasitics of each level
-   * - SDC
-     - constraints of the top for the ``func`` and ``shift`` modes
+     - Made by
+   * - ``gds/telemetry_loop.gds``
+     - the top-level layout with the five partition instances, the macros and the standard cells merged
+     - the flow's final stage (KLayout merge of the routed DEF with every cell and partition layout)
+   * - ``lef/``
+     - abstracts of the top and of both partitions: outline, signal pins, supply pins and obstructions on M1 to M7 (the partitions on M1 to M6)
+     - OpenROAD ``write_abstract_lef`` on each signed-off database
+   * - ``lib/``
+     - timing of the top and of both partitions at SS, TT and FF, one file for each level and corner
+     - OpenSTA ``write_timing_model``, one corner in each session, on sign-off's extraction of that corner
+   * - ``netlist/``
+     - gate netlists of the top and of each partition, scan inserted
+     - OpenROAD ``write_verilog`` on each signed-off database
+   * - ``spef/``
+     - parasitics of each level at SS, TT and FF
+     - sign-off's extraction of the signed-off databases
+   * - ``sdc/``
+     - constraints of each level for the ``func`` and ``shift`` modes, with the port budgets resolved to numbers
+     - OpenSTA ``write_sdc`` after reading the mode's constraints on the slow corner's extraction
 
-The partition abstracts (LEF, and Liberty for each corner) come with the top's views. A partition's Liberty view gives scalar setup and hold times at its inputs, timed with ideal edges, and puts a transition limit of 80 ps on every input, so the top buffers any net into a partition that would exceed it. Flat timing across the hierarchy, from every level's netlist and parasitics, is the reference for the paths that cross a partition's edge. The SRAM macros have only a typical timing model, which the block's timing derates by 10%. Every timing figure that involves a macro is therefore an estimate.
+A Liberty view gives scalar setup and hold times at its inputs, timed with ideal edges, and puts a transition limit of 80 ps on every input of a partition, so the top buffers any net into a partition that would exceed it. Flat timing across the hierarchy, from every level's netlist and parasitics, is the reference for the paths that cross a partition's edge (``make flat-timing``). The SRAM macros have only a typical timing model, which the block's timing derates by 10%. Every timing figure that involves a macro is therefore an estimate.
+
+Revisions
+---------
+
+The ECO revision differs from the base only inside the four slice instances: a tripped flow stays held until a hit lies within one deviation of the mean, where the base re-arms it when its hold-off expires (*Telemetry loop interface*, ECO revision). In the ECO revision ``cfg_holdoff`` and the ``HOLDOFF`` register have no effect. The outline, pins, pin order, macros, clock tree and supply grid of both revisions are the same, and so are the top's netlist and the formatter, so either revision fits one slot and one set of chip constraints. The revision is chosen by the views' folder.
 
 Clocks
 ------
@@ -141,7 +153,7 @@ Pins
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, and routes on M1 to M7. Its grid ends in vertical M7 straps at a pitch of 20 um. The chip must run horizontal M8 straps of both nets across the block at a pitch of 20 um and connect them to the M7 straps at every crossing. These crossing points are the feed points of the block's IR-drop analysis, which limits the static drop from them to 3% of the supply. The chip's drop down to the crossing points comes on top. The grid is sized for an estimated 175 mW, of which 131 mW is the requirement's estimate for the 43 macros.
+The block has one supply pair, ``VDD`` and ``VSS``, and routes on M1 to M7. Its grid ends in vertical M7 straps at a pitch of 20 um. The chip must run horizontal M8 straps of both nets across the block at a pitch of 20 um and connect them to the M7 straps at every crossing. These crossing points are the feed points of the block's IR-drop analysis, which limits the static drop from them to 2% of the supply (1% inside each partition, fed at its own M6 to M7 via points). The chip's drop down to the crossing points comes on top. The grid is sized for an estimated 175 mW, of which 131 mW is the requirement's estimate for the 43 macros.
 
 Scan
 ----

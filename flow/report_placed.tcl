@@ -23,6 +23,10 @@ if {$parasitics eq "placement"} {
     utl::error FLW 410 "[file tail $::env(REPORT_ODB)] holds no global route"
   }
   estimate_parasitics -global_routing
+} elseif {[file isdirectory $parasitics]} {
+  # sign-off's extraction, one file for each corner
+  read_spef -corner slow $parasitics/SS.spef
+  read_spef -corner fast $parasitics/FF.spef
 } else {
   read_spef $parasitics
 }

@@ -41,9 +41,6 @@ ECO_HOLD_MARGIN := 8
 # left one clock-gate enable 63 ps short and four hold misses up to 20 ps at FF on its own extraction of
 # the rerouted nets (run formatter-eco-3).
 FLOW_ECO_ROUNDS_report_formatter := 2
-# The top's first round split a builder's clock leaf, and on its own extraction a shift path inside that
-# builder kept 0.1 ps of hold at FF (run top-signoff-3).
-FLOW_ECO_ROUNDS_telemetry_loop := 2
 # The top's repair session sets the global router's layers, which live in the session and whose absence
 # left 208 router violations in the builder strip (run top-route-14), and the shift-mode removal check at
 # the reset synchronizers (flow/telemetry_loop/eco_setup.tcl). The partitions' repair rounds routed clean

@@ -3,10 +3,12 @@
 
 OWN_STAGE ?= final
 OWN_VARIANT ?= base
-OWN_OUT := build/own_checks
+OWN_OUT := build/own_checks$(if $(filter-out base,$(OWN_VARIANT)),/$(OWN_VARIANT))
 
 own_results = build/$(1)/results/asap7/$(1)/base
-own_database = $(if $(filter final,$(OWN_STAGE)),build/$(1)/signoff/final.odb,$(if $(filter cts,$(OWN_STAGE)),$(call own_results,$(1))/4_cts.odb,$(call own_results,$(1))/3_6_place_repair_timing.odb))
+# the ECO revision changes the slice and the top; its formatter is the base's
+own_signed = build/$(1)/signoff/$(if $(and $(filter eco,$(OWN_VARIANT)),$(filter-out report_formatter,$(1))),eco/)final.odb
+own_database = $(if $(filter final,$(OWN_STAGE)),$(own_signed),$(if $(filter cts,$(OWN_STAGE)),$(call own_results,$(1))/4_cts.odb,$(call own_results,$(1))/3_6_place_repair_timing.odb))
 
 # the clock tree exists from the cts stage on, so a placed run reads the tree database
 own_clock_database = $(if $(filter placed,$(OWN_STAGE)),$(call own_results,$(1))/4_cts.odb,$(call own_database,$(1)))
@@ -71,3 +73,16 @@ top-ir-partitions-case:
 	grep -E '^FIGURE ir_drop_pct|^IR_PARTITIONS' $(OWN_OUT)/ir/west_edge/check.out
 	grep -qE '^FAIL (VDD|VSS) drops' $(OWN_OUT)/ir/west_edge/check.out || \
 	  { echo "FAIL the IR check failed the west-edge feed for another reason, see $(OWN_OUT)/ir/west_edge/check.out"; exit 1; }
+
+# the slice's record loop at SS and FF on sign-off's extraction of the signed-off slice, in each revision
+.PHONY: slice-record-loop
+slice-record-loop:
+	@mkdir -p $(OWN_OUT)/loop
+	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/aggregation_slice/config.mk \
+	  WORK_HOME=$(CURDIR)/$(OWN_OUT)/loop/work NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl \
+	  RUN_LOG_NAME_STEM=record_loop REPORT_TREE=1 REPORT_ODB=$(CURDIR)/$(call own_database,aggregation_slice) \
+	  REPORT_SDC=$(CURDIR)/constraints/aggregation_slice.flow.sdc \
+	  REPORT_PARASITICS=$(CURDIR)/build/signoff/aggregation_slice-$(OWN_VARIANT)/parasitics \
+	  REPORT_LOOP_FROM='$(FLOW_LOOP_FROM_aggregation_slice)' REPORT_LOOP_TO='$(FLOW_LOOP_TO_aggregation_slice)' \
+	  > $(OWN_OUT)/loop/report.txt
+	grep -E '^FIGURE loop_' $(OWN_OUT)/loop/report.txt

@@ -18,3 +18,21 @@ signoff-top: build/telemetry_loop/stamps/repair.done
 	-$(MAKE) --no-print-directory signoff-slice
 	-$(MAKE) --no-print-directory signoff-formatter
 	signoff run signoff/telemetry_loop.toml $(SIGNOFF_ARGS)
+
+# the ECO revision: the ECO slice, the base formatter and the top on the ECO slice, each signed off under
+# variant eco, then the own checks on those layouts
+.PHONY: signoff-eco signoff-slice-eco signoff-formatter-eco signoff-top-eco
+signoff: signoff-eco
+signoff-eco: signoff-top-eco
+	$(MAKE) --no-print-directory own-layout-checks OWN_VARIANT=eco
+
+signoff-slice-eco: eco-source eco-final
+	signoff run signoff/aggregation_slice.toml -D variant=eco $(SIGNOFF_ARGS)
+
+signoff-formatter-eco: eco-source build/report_formatter/stamps/repair.done
+	signoff run signoff/report_formatter.toml -D variant=eco $(SIGNOFF_ARGS)
+
+signoff-top-eco: eco-source top-eco
+	-$(MAKE) --no-print-directory signoff-slice-eco
+	-$(MAKE) --no-print-directory signoff-formatter-eco
+	signoff run signoff/telemetry_loop.toml -D variant=eco $(SIGNOFF_ARGS)

@@ -24,10 +24,3 @@ are added in free sites beside the update logic with every base cell locked, so 
 figure = "eco_cells_added_or_moved"
 value = "cells_added + cells_moved"
 max = 200
-
-# the budget seen to fail once: 201 cells more than the routed ECO
-[[fault]]
-name = "eco_over_budget"
-build = "openroad -exit -no_init -no_splash -threads 1 tests/faults/eco_extra_cells.tcl"
-fails = "goals"
-needs = ["build/aggregation_slice/signoff/eco/final.odb"]

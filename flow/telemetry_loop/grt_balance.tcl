@@ -8,12 +8,13 @@
 # Horizontal top nets run on M6 in the builder strip, beside many others at minimum pitch. Sign-off's
 # extraction gave them 0.22 to 0.27 fF/um there against the platform's 0.176, and placement buffers in
 # the channels then drove 107 um of strip at up to 452.5 ps of slew at SS against 320 (run top-signoff-2).
-# The repair estimates M6 at the strip's capacitance. Even so, two such nets read 240 and 267 ps here and
-# 359 and 351 ps in sign-off's extraction (run top-signoff-3), so the repair aims 40% below the limit.
+# The repair estimates M6 at the strip's capacitance and keeps a slew margin for the rest. Two such nets
+# still read 240 and 267 ps here and 359 and 351 ps in sign-off's extraction (run top-signoff-3). A margin of
+# 40% cleared them, but the repair ECO's route on that layout stuck at 410 violations (run top-route-16).
 set_layer_rc -layer M6 -capacitance 0.26
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design -slew_margin 40 -cap_margin 10
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
