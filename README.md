@@ -8,9 +8,11 @@ The specification is in `doc/` (start at `doc/specification.rst`; ports, formats
 
 ## Status
 
-**aggregation_slice: signed off** (`SIGNOFF PASS`, 28 checks, run slice-signoff-4). **report_formatter: signed off** (`SIGNOFF PASS`, 27 checks, run formatter-signoff-6). **telemetry_loop: not signed off**: routed to GDS with the partitions' layouts merged, and a whole sign-off run made (run top-signoff-2, `SIGNOFF FAIL`: 25 checks pass, DRC, LVS, routing, equivalence, crossings, gate-level simulation, power, mutants and coverage among them; clock slew fails, slack and slew are open, and IR drop is open as a fault of the sign-off command, below).
+**aggregation_slice: signed off** (`SIGNOFF PASS`, 28 checks, run slice-signoff-5, under the locked outline goal). **report_formatter: signed off** (`SIGNOFF PASS`, 28 checks, run formatter-signoff-7). **telemetry_loop: not signed off.** Its last whole sign-off run (top-signoff-3, `runs/top_signoff_3.rst`) passed 25 checks, DRC, LVS, equivalence, crossings and gate-level simulation among them, with slack (setup +29.5 ps, hold +0.1 ps, removal +29.2 ps) and clock slew (36.2 ps at TT) met after the repair ECO now routes clean; it failed on two pending rows that no longer had a miss (since removed), with 6 slew pins over 320 ps at SS (up to 358.9 ps) and the IR `tool:` row open. The flow of this commit is that run's; the routed top was being rebuilt when this was written, so the top's database in a fresh build has not yet been signed off again.
 
-![Top level as routed and signed off: four slices above the builder strip, the formatter along the north edge, the APB registers in the north-west corner](runs/telemetry_loop_final.png)
+**ECO revision:** the re-arm rule is specified (`doc/interface.rst`, ECO revision), passes the slice and top benches in that revision (12 runs each, in CI) and the Murphi model with two failing forwarding variants, and is applied to the routed slice by a scripted stage (`make eco`: 176 cells added, 0 moved, 18 removed, against 200). Its sign-off on the ECO slice passed 29 checks, equivalence, frozen layout, DRC and LVS among them, and failed only `record` for want of a recorded row. The top's ECO revision (`make top-eco`) and the hand-off views (`make handoff`) are written but have not been run.
+
+![Top level as routed (run top-route-15): four slices above the builder strip, the formatter along the north edge, the APB registers in the north-west corner](runs/telemetry_loop_final.png)
 
 The RTL is frozen at commit 2294368, the last commit that changed `rtl/`: a later RTL change needs a reason from a report, a review or a failing test. Coverage is at or above 90% of lines and branches at every level and is part of CI. Figures below come from the runs of `runs/first_pass.rst` (partitions, flow of commit 4bea84e) and `runs/top_signoff_2.rst` (top, runs top-signoff-2 and top-flat-3, flow of the commit that adds that record); `runs/signoff.csv` holds the recorded sign-off figures.
 
@@ -43,7 +45,8 @@ Open items, each in `signoff/pending` or below:
 - The formatter's macro clocks lie up to 32.6 ps from its registers' mean (the project's bound is 30 ps), and its register skew is 97.2 ps at SS (scripts/clock_report on its signed-off database).
 - Utilization: both partitions are placed above 56%. Cores of 11,481 um2 (slice) and 15,946 um2 (formatter) give 56% at placement.
 - Hold buffers: 4,093 in the slice and 5,281 in the formatter, counted by name in the signed-off databases (design review R10).
-- The functional ECO has not started.
+- The top's repair ECO route is fragile: with a global-route slew margin of 40% it stuck at 410 clock-to-rail spacing violations after every net was routed afresh (run top-route-16); its cause is not found.
+- The formatter was not rebuilt for its clock and hold-cell figures (`runs/hold_buffers.rst`).
 
 ## Build and test
 
