@@ -36,6 +36,7 @@ proc report_slack {stage} {
     puts [format "%s, %s corner: worst setup slack %.1f ps, worst hold slack %.1f ps" $stage $corner \
       [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
   }
+  puts "$stage: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
   report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
   report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
 }
@@ -132,7 +133,93 @@ foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 set pins_before [net_pins $block]
+
+# Drivers of long routed nets. repair_design judges slew on the global router's estimate, which read the
+# nets from the channels beside the slices, routed over them for about 106 um, under the limit, while on
+# the extracted parasitics their far ends reached 358.9 ps at SS against 320 (run top-signoff-3); a wider
+# driver is what serves there, since no buffer can stand over a partition. A level's setup hook asks for
+# this step by setting ::eco_upsize_limit and ::eco_upsize_margin: each driver whose loads see more than
+# the limit less the margin, on the parasitics read above, is tried at each larger buffer or inverter of
+# its kind with the net's extracted wire, and takes the first that brings its loads under that, or the
+# largest. The choice is made here and applied once the global router follows the changes.
+proc lib_cell {name} {
+  lindex [get_lib_cells -quiet */$name] 0
+}
+set upsize {}
+if {[info exists ::eco_upsize_limit]} {
+  set target [expr {$::eco_upsize_limit * (1.0 - $::eco_upsize_margin)}]
+  set_max_transition $target [current_design]
+  tee -variable report [list report_check_types -max_slew -violators -digits 3]
+  set_max_transition $::eco_upsize_limit [current_design]
+  set drivers {}
+  set unread 0
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set net [get_nets -of_objects $pin]
+    } elseif {[set port [$block findBTerm $name]] ne "NULL"} {
+      set net [get_nets [[$port getNet] getName]]
+    } else {
+      incr unread
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} {
+      set driver [get_ports -quiet -of_objects $net -filter "direction == input"]
+    }
+    if {[llength $driver] == 1 && [lsearch -exact $drivers [get_full_name $driver]] < 0} {
+      lappend drivers [get_full_name $driver]
+    }
+  }
+  if {$unread} {
+    utl::error FLW 517 "$unread pins of the slew report not found in the design"
+  }
+  foreach name $drivers {
+    set driver [get_pins -quiet $name]
+    if {![llength $driver]} {
+      utl::warn FLW 521 "$name drives loads over [format %.0f $target] ps and is no cell's pin"
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(BUF|INV)x\d+\w*_ASAP7_75t_(\w+)$} $master -> kind vt]} {
+      utl::warn FLW 518 "$name drives loads over [format %.0f $target] ps from $master, which is no buffer or inverter"
+      continue
+    }
+    set sizes [expr {$kind eq "BUF" ? {BUFx4f BUFx6f BUFx12f} : {INVx4 INVx6 INVx8 INVx11 INVx13}}]
+    set net [get_nets -of_objects $driver]
+    set loads [concat [get_pins -of_objects $net -filter "direction == input"] \
+      [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    set before [tcl::mathfunc::max {*}[lmap load $loads {get_property $load slew_max}]]
+    set area [get_property [lib_cell $master] area]
+    set chosen ""
+    foreach size $sizes {
+      set candidate [lib_cell ${size}_ASAP7_75t_$vt]
+      if {![llength $candidate] || [get_property $candidate area] <= $area} {
+        continue
+      }
+      replace_cell $cell $candidate
+      set chosen [get_property $candidate name]
+      set after [tcl::mathfunc::max {*}[lmap load $loads {get_property $load slew_max}]]
+      if {$after <= $target} {
+        break
+      }
+    }
+    replace_cell $cell [lib_cell $master]
+    if {$chosen ne ""} {
+      lappend upsize [get_full_name $cell] $chosen
+      utl::info FLW 519 "[get_full_name $cell] $master -> $chosen: loads [format %.1f $before] -> [format %.1f $after] ps"
+    }
+  }
+  utl::info FLW 520 "[expr {[llength $upsize] / 2}] drivers to upsize for loads over [format %.0f $target] ps"
+}
 global_route -start_incremental
+foreach {name master} $upsize {
+  replace_cell [get_cells $name] [lib_cell $master]
+}
 
 # A leaf whose sinks lie along a port edge can span 60 um, and its slew then breaks the clock limit. Its
 # sinks are cut into groups of about 20 um along the longer side, and each group away from the driver gets

@@ -12,6 +12,20 @@ aggregation_slice-base,setup_slack_ns,0.03903
 aggregation_slice-base,synth_cells,28606
 aggregation_slice-base,timed_endpoints,21240
 aggregation_slice-base,wire_length_um,187331
+aggregation_slice-eco,bench_event_latency_cycles,6
+aggregation_slice-eco,cell_area_um2,4799.33
+aggregation_slice-eco,core_area_um2,11034.1
+aggregation_slice-eco,die_area_um2,11494.9
+aggregation_slice-eco,eco_cells_added_or_moved,176
+aggregation_slice-eco,excepted_endpoints,0
+aggregation_slice-eco,exceptions,4
+aggregation_slice-eco,hold_slack_ns,0.01427
+aggregation_slice-eco,period_ns,1.111
+aggregation_slice-eco,power_mw,29.2972
+aggregation_slice-eco,setup_slack_ns,0.021662
+aggregation_slice-eco,synth_cells,22450
+aggregation_slice-eco,timed_endpoints,21184
+aggregation_slice-eco,wire_length_um,188169
 report_formatter-base,bench_reports_per_cycle,4
 report_formatter-base,cell_area_um2,4570.71
 report_formatter-base,core_area_um2,15285.7
@@ -25,6 +39,19 @@ report_formatter-base,setup_slack_ns,0.012142
 report_formatter-base,synth_cells,20247
 report_formatter-base,timed_endpoints,28326
 report_formatter-base,wire_length_um,271867
+report_formatter-eco,bench_reports_per_cycle,4
+report_formatter-eco,cell_area_um2,4570.71
+report_formatter-eco,core_area_um2,15285.7
+report_formatter-eco,die_area_um2,16018.4
+report_formatter-eco,excepted_endpoints,0
+report_formatter-eco,exceptions,4
+report_formatter-eco,hold_slack_ns,0.00772
+report_formatter-eco,period_ns,1.111
+report_formatter-eco,power_mw,37.6595
+report_formatter-eco,setup_slack_ns,0.012142
+report_formatter-eco,synth_cells,20247
+report_formatter-eco,timed_endpoints,28326
+report_formatter-eco,wire_length_um,271867
 telemetry_loop-base,bench_reports_per_cycle,4
 telemetry_loop-base,cell_area_um2,1324.68
 telemetry_loop-base,core_area_um2,85139.9

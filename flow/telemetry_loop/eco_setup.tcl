@@ -11,3 +11,9 @@ set reset_clear [get_pins {u_main_reset.stage*/RESETN u_apb_reset.stage*/RESETN}
 unset_path_exceptions -hold -from $reset_ports -to $reset_clear
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival pclk] -min 0 [get_ports preset_n]
+
+# drivers of the long nets over the slices are upsized on the extracted parasitics ahead of the repair
+# (flow/eco_repair.tcl): the limit is sign-off's, the Liberty's default_max_transition of 320 ps, and the
+# margin is the one that repair_design takes
+set ::eco_upsize_limit 320
+set ::eco_upsize_margin 0.10
