@@ -41,6 +41,10 @@ ECO_HOLD_MARGIN := 8
 # left one clock-gate enable 63 ps short and four hold misses up to 20 ps at FF on its own extraction of
 # the rerouted nets (run formatter-eco-3).
 FLOW_ECO_ROUNDS_report_formatter := 2
+# At the top, the first round's own repair_design put a BUFx2 on a long net over a slice, judged on the
+# global router's estimate, whose far end then read 341.5 ps at SS on the extraction (run top-signoff-4);
+# the second round upsizes such drivers on the first round's extraction.
+FLOW_ECO_ROUNDS_telemetry_loop := 2
 # The top's repair session sets the global router's layers, which live in the session and whose absence
 # left 208 router violations in the builder strip (run top-route-14), and the shift-mode removal check at
 # the reset synchronizers (flow/telemetry_loop/eco_setup.tcl). The partitions' repair rounds routed clean
