@@ -63,10 +63,11 @@ ECO_BASE_SPEF := build/signoff/aggregation_slice-base/parasitics
 eco_spef = $(if $(wildcard $(ECO_BASE_SPEF)/SS.spef $(ECO_BASE_SPEF)/FF.spef), \
   ECO_SPEF_SLOW=$(CURDIR)/$(ECO_BASE_SPEF)/SS.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO_BASE_SPEF)/FF.spef)
 
-# (keyed on the edits themselves, so that a change of the patch script that gives the same edits routes nothing)
+# (keyed on the edits themselves, so that a change of the patch script that gives the same edits routes nothing;
+# and on the parasitics without their *DATE line, which every sign-off run writes anew)
 $(eco_stamps)/layout.key: FORCE | $(eco_stamps)/patch.done
 	@printf 'ECO_BASE_ODB: $(ECO_BASE_ODB)\nECO_EDITS: $(ECO_WORK)/patch/edits.tcl\nECO_THREADS: $(ECO_THREADS)\nECO_SPEF: %s\nECO_SETUP_MARGIN: $(ECO_LAYOUT_SETUP_MARGIN)\nDONT_USE_CELLS: $(FLOW_DONT_USE)\n' \
-	  '$(wildcard $(ECO_BASE_SPEF)/SS.spef $(ECO_BASE_SPEF)/FF.spef)' \
+	  "$$(for spef in $(wildcard $(ECO_BASE_SPEF)/SS.spef $(ECO_BASE_SPEF)/FF.spef); do grep -v '^\*DATE' $$spef | sha256sum | cut -c1-64; done | tr '\n' ' ')" \
 	  | $(PYTHON_EXE) flow/stage_key.py --out $@ flow/aggregation_slice/eco.tcl $(ECO_SDC)
 
 $(eco_stamps)/layout.done: $(eco_stamps)/layout.key
