@@ -42,6 +42,35 @@ Revisions
 
 The ECO revision differs from the base only inside the four slice instances: a tripped flow stays held until a hit lies within one deviation of the mean, where the base re-arms it when its hold-off expires (*Telemetry loop interface*, ECO revision). In the ECO revision ``cfg_holdoff`` and the ``HOLDOFF`` register have no effect. The outline, pins, pin order, macros, clock tree and supply grid of both revisions are the same, and so are the top's netlist and the formatter, so either revision fits one slot and one set of chip constraints. The revision is chosen by the views' folder.
 
+Record loop
+-----------
+
+The slice's record loop (the record read from the record store, updated and written back, with its forwarding) is the path that the ECO changes. Its slack on sign-off's extraction of each revision's signed-off slice (``make slice-record-loop``, with ``OWN_VARIANT=eco`` for the ECO revision):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+     - Runs
+   * - base
+     - +51.5 ps
+     - +78.4 ps
+     - +477.4 ps
+     - +17.6 ps
+     - slice-signoff-6
+   * - ECO
+     - +31.0 ps
+     - +78.4 ps
+     - +464.5 ps
+     - +18.2 ps
+     - slice-eco-signoff-3
+
+The base keeps the 50 ps of the loop that the specification reserves for the ECO (Record loop, +51.5 ps at SS). The ECO uses 20.5 ps of it, in its select of the held state ahead of the write data, and leaves +31.0 ps. Both revisions meet setup and hold at every corner on the loop.
+
 Clocks
 ------
 

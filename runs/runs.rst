@@ -196,3 +196,83 @@ Each row is one flow run that decided something. Slack is at SS with 30 ps of se
      - 0
      - 1,309.7
      - :doc:`top_signoff_2`
+   * - slice-signoff-5
+     - aggregation_slice
+     - whole sign-off run under the locked outline goal (SIGNOFF PASS, 28 checks)
+     - +39.0 (sign-off)
+     - not read
+     - +14.2 (FF, sign-off)
+     - not read
+     - 0
+     - 4,783.2
+     - ``runs/signoff.csv``
+   * - formatter-signoff-7
+     - report_formatter
+     - whole sign-off run under the locked outline goal (SIGNOFF PASS, 28 checks)
+     - +12.1 (sign-off)
+     - not read
+     - +7.7 (FF, sign-off)
+     - not read
+     - 0
+     - 4,570.7
+     - ``runs/signoff.csv``
+   * - top-route-15
+     - telemetry_loop
+     - ECO session with the global router's layers, clock groups by nearest centre, M6 at 0.26 fF/um in the global-route repair; one ECO round routed clean
+     - +29.5 (sign-off)
+     - not read
+     - +0.1 (FF, sign-off)
+     - 0 (global route)
+     - 0
+     - 1,324.7
+     - :doc:`top_signoff_3`
+   * - top-signoff-3
+     - telemetry_loop
+     - whole sign-off run on top-route-15 (SIGNOFF FAIL on two stale pending rows; electrical and IR open, 25 checks pass)
+     - +29.5 (sign-off)
+     - not read
+     - +0.1 (FF, sign-off); removal +29.2 (shift, FF)
+     - 0 (global route)
+     - 0
+     - 1,324.7
+     - :doc:`top_signoff_3`
+   * - top-route-16
+     - telemetry_loop
+     - global-route slew margin 40% and two ECO rounds; the ECO's route stuck at 410 clock-to-rail spacing violations after every net was routed afresh, so the run was dropped
+     - not read
+     - not read
+     - not read
+     - 0 (global route)
+     - 410 (ECO)
+     - not read
+     - :doc:`top_signoff_3`
+   * - slice-eco-1
+     - aggregation_slice
+     - functional ECO on the signed-off slice (``make eco``): 176 cells added, 0 moved, 18 removed
+     - +21.7 (sign-off)
+     - not read
+     - +14.3 (FF, sign-off)
+     - not read
+     - 0
+     - 4,799.3
+     - ``runs/signoff.csv``
+   * - top-route-17
+     - telemetry_loop
+     - repair ECO with drivers of long nets upsized on the extracted parasitics, in two rounds (21 added and 20 resized, then 5 added and 2 resized), both routed clean
+     - +29.8 (sign-off)
+     - not read
+     - +2.4 (FF, sign-off)
+     - 0 (global route)
+     - 0
+     - 1,327.0
+     - :doc:`top_signoff_4`
+   * - top-eco-1
+     - telemetry_loop
+     - ECO revision: top-route-17 read with the ECO slice's views and merged with its GDS; the repair ECO found its margins met but hold at FF (2.2 ps against 8), repaired nothing and routed clean with no cell changed
+     - TOPECO_SETUP (sign-off)
+     - not read
+     - TOPECO_HOLD (FF, sign-off)
+     - 0 (global route)
+     - 0
+     - TOPECO_AREA
+     - :doc:`top_signoff_4`

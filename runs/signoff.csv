@@ -53,16 +53,16 @@ report_formatter-eco,synth_cells,20247
 report_formatter-eco,timed_endpoints,28326
 report_formatter-eco,wire_length_um,271867
 telemetry_loop-base,bench_reports_per_cycle,4
-telemetry_loop-base,cell_area_um2,1324.68
+telemetry_loop-base,cell_area_um2,1326.98
 telemetry_loop-base,core_area_um2,85139.9
 telemetry_loop-base,die_area_um2,86497.5
 telemetry_loop-base,excepted_endpoints,372
 telemetry_loop-base,exceptions,16
-telemetry_loop-base,hold_slack_ns,0.000117
+telemetry_loop-base,hold_slack_ns,0.002409
 telemetry_loop-base,max_delays_ns,1.111
 telemetry_loop-base,period_ns,1.111
 telemetry_loop-base,power_mw,158.095
-telemetry_loop-base,setup_slack_ns,0.029497
+telemetry_loop-base,setup_slack_ns,0.029765
 telemetry_loop-base,synth_cells,4845
 telemetry_loop-base,timed_endpoints,10218
-telemetry_loop-base,wire_length_um,192479
+telemetry_loop-base,wire_length_um,192484
