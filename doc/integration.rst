@@ -40,7 +40,9 @@ A Liberty view gives scalar setup and hold times at its inputs, timed with ideal
 Revisions
 ---------
 
-The ECO revision differs from the base only inside the four slice instances: a tripped flow stays held until a hit lies within one deviation of the mean, where the base re-arms it when its hold-off expires (*Telemetry loop interface*, ECO revision). In the ECO revision ``cfg_holdoff`` and the ``HOLDOFF`` register have no effect. The outline, pins, pin order, macros, clock tree and supply grid of both revisions are the same, and so are the top's netlist and the formatter, so either revision fits one slot and one set of chip constraints. The revision is chosen by the views' folder.
+The ECO revision differs from the base only inside the four slice instances: a tripped flow stays held until a hit lies within one deviation of the mean, where the base re-arms it when its hold-off expires (*Telemetry loop interface*, ECO revision). In the ECO revision ``cfg_holdoff`` and the ``HOLDOFF`` register have no effect. The outline, pins, pin order, macros, clock tree and supply grid of both revisions are the same, and so are the top's netlist and the formatter, so either revision fits one slot and one set of chip constraints. The revision is chosen by the views' folder: ``build/handoff/base`` or ``build/handoff/eco``.
+
+Choose the ECO revision where a flow's trip should stand until its latency has come back within one deviation of its mean, so that a flow that stays slow is not re-armed and reported again at every hold-off; choose the base where the collector expects a trip to re-arm after a fixed hold-off, which ``cfg_holdoff`` sets. The ports, registers and timing views are otherwise the same: the ECO revision's slices differ in 176 added and 18 removed cells each, and the top's own netlist and layout are the base's (its repair ECO, run on the ECO slices' views, changed no cell: run top-eco-1).
 
 Record loop
 -----------
@@ -183,6 +185,41 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, and routes on M1 to M7. Its grid ends in vertical M7 straps at a pitch of 20 um. The chip must run horizontal M8 straps of both nets across the block at a pitch of 20 um and connect them to the M7 straps at every crossing. These crossing points are the feed points of the block's IR-drop analysis, which limits the static drop from them to 2% of the supply (1% inside each partition, fed at its own M6 to M7 via points). The chip's drop down to the crossing points comes on top. The grid is sized for an estimated 175 mW, of which 131 mW is the requirement's estimate for the 43 macros.
+
+The M7 straps stand at x = 6.08 + 20k um (VSS) and 16.08 + 20k um (VDD), with the straps at the block's edges and beside the slices' outlines named in the sign-off configuration's sources; the M8 crossings that the analysis feeds lie at y = 10 + 20k um (VDD) and 20 + 20k um (VSS), 222 points for VDD and 228 for VSS. A chip grid of another pitch or offset must be checked against these points.
+
+Static drop from those points, with the partitions' power from their own sign-off runs (slice 29.3 mW, formatter 37.7 mW) and the top's cells at an activity of 0.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+     - Limit
+     - Run
+   * - ``aggregation_slice``, fed at its M6 to M7 via points
+     - 0.60%
+     - 0.72%
+     - 1%
+     - sign-off ir, slice-signoff-6
+   * - ``report_formatter``, the same
+     - 0.87%
+     - 0.80%
+     - 1%
+     - sign-off ir, formatter-signoff-7
+   * - ``telemetry_loop``, each partition's power spread over its M6 straps
+     - 1.24%
+     - 1.30%
+     - 2%
+     - ``scripts/ir_partition_check`` on top-signoff-5's database (base)
+   * - ``telemetry_loop``, the same, ECO revision
+     - 1.24%
+     - 1.30%
+     - 2%
+     - ``scripts/ir_partition_check`` on top-eco-signoff-1's database
+
+Sign-off's own analysis at the top puts each partition's whole current on one node at the centre of its supply pin and reads 3.71% (VDD) and 6.71% (VSS) over the formatter. That figure comes from the lumping, not from the grid, and is listed as a fault of the sign-off command; the rows above are the project's stand-in check, which fails, as it must, on a feed along the west edge only.
 
 Scan
 ----

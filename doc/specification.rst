@@ -535,7 +535,7 @@ The top testbench replays each counterexample of the APB handshake model as a sw
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The base revision's latest mutant draws (sign-off runs ``aggregation_slice-base``, ``report_formatter-base`` and ``top-mutants-2``) leave the survivors below. The slice has none. No survivor can change the ports of its level, so none gets a test. Each was also applied to every instance of its module in a copy of the RTL and run through all twelve runs of the top testbench, and every run passes.
+The latest mutant draws (sign-off runs slice-signoff-6, formatter-signoff-7 and top-signoff-5 in the base; slice-eco-signoff-3, formatter-eco-signoff-1 and top-eco-signoff-1 in the ECO revision) leave the survivors below, the same mutations in both revisions; in the ECO revision's top draw mutant 106 is numbered 105. The slice has none in either revision. No survivor can change the ports of its level, so none gets a test. Each was also applied to every instance of its module in a copy of the RTL and run through all twelve runs of the top testbench, and every run passes.
 
 .. list-table::
    :header-rows: 1
@@ -550,5 +550,5 @@ The base revision's latest mutant draws (sign-off runs ``aggregation_slice-base`
      - 96: ``~rst_n`` stuck at 1 in the load enable of the ``DROPS`` counter (``u_drops.count_load``)
      - The counter is clocked on every edge instead of only when it moves. Outside reset its sum is then 0, and it loads its own value.
    * - ``telemetry_loop``
-     - 106: ``test_mode`` inverted in the event port enable of ``u_slice0``
+     - 106 (105 in the ECO revision): ``test_mode`` inverted in the event port enable of ``u_slice0``
      - In ``func`` the slice's ``ev_valid`` falls as soon as the synchronized reset asserts instead of one edge later, so an event that the formatter would take on the first reset edge stays in the slice. That event reaches only the formatter's skid buffer, which is cleared on the next edge together with the slice's queue and the counters. In ``test_mode`` the formatter's ``ev0_ready`` falls with ``rst_n``, so no event crosses either way, and after a release the queue is empty until a report reaches it. At the slice's own ports the change is seen, and the slice run ``reset`` fails on it.

@@ -269,10 +269,10 @@ Each row is one flow run that decided something. Slack is at SS with 30 ps of se
    * - top-eco-1
      - telemetry_loop
      - ECO revision: top-route-17 read with the ECO slice's views and merged with its GDS; the repair ECO found its margins met but hold at FF (2.2 ps against 8), repaired nothing and routed clean with no cell changed
-     - TOPECO_SETUP (sign-off)
+     - +29.8 (sign-off)
      - not read
-     - TOPECO_HOLD (FF, sign-off)
+     - +2.5 (FF, sign-off)
      - 0 (global route)
      - 0
-     - TOPECO_AREA
+     - 1,327.0
      - :doc:`top_signoff_4`

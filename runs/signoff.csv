@@ -66,3 +66,17 @@ telemetry_loop-base,setup_slack_ns,0.029765
 telemetry_loop-base,synth_cells,4845
 telemetry_loop-base,timed_endpoints,10218
 telemetry_loop-base,wire_length_um,192484
+telemetry_loop-eco,bench_reports_per_cycle,4
+telemetry_loop-eco,cell_area_um2,1326.98
+telemetry_loop-eco,core_area_um2,85139.9
+telemetry_loop-eco,die_area_um2,86497.5
+telemetry_loop-eco,excepted_endpoints,372
+telemetry_loop-eco,exceptions,16
+telemetry_loop-eco,hold_slack_ns,0.002519
+telemetry_loop-eco,max_delays_ns,1.111
+telemetry_loop-eco,period_ns,1.111
+telemetry_loop-eco,power_mw,158.122
+telemetry_loop-eco,setup_slack_ns,0.029836
+telemetry_loop-eco,synth_cells,4845
+telemetry_loop-eco,timed_endpoints,10218
+telemetry_loop-eco,wire_length_um,192491

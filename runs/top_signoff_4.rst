@@ -67,3 +67,93 @@ Results
    * - verdict
      - FAIL (stale pending rows; electrical and IR open)
      - OPEN: 28 checks pass, DRC and LVS among them; only the IR ``tool:`` row is open (3.71% VDD, 6.71% VSS as the command lumps the partitions; the project's stand-in reads 1.24% and 1.30%)
+
+The ECO revision of the top
+---------------------------
+
+``make top-eco`` (run top-eco-1) read the routed and repaired top of top-route-17 with the ECO slice's views and merged the ECO slice's GDS. Its repair session, on the base's extraction with the ECO views, read setup +29.6 ps at SS, hold +2.2 ps at FF and no slew or capacitance violation; the hold repair, judged on the global router's estimate, found nothing to mend, so no cell was added, resized or moved, no net was rerouted, and the detailed route (111 markers in its first passes, then 0) and fill left the database as it was. The top's netlist and layout are therefore the base's in both revisions; only the slices' views and layout differ.
+
+Sign-off runs at this commit
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level and revision
+     - Verdict
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - slice-signoff-6
+     - aggregation_slice, base
+     - PASS, 28 checks
+     - +39.0 ps
+     - +43.4 ps
+     - +223.2 ps
+     - +14.2 ps
+   * - formatter-signoff-7
+     - report_formatter, base
+     - PASS, 28 checks
+     - +12.1 ps
+     - +10.0 ps
+     - +181.6 ps
+     - +7.7 ps
+   * - top-signoff-5
+     - telemetry_loop, base
+     - OPEN, 28 checks pass; IR ``tool:`` row open
+     - +29.8 ps
+     - +25.4 ps
+     - +246.8 ps
+     - +2.4 ps
+   * - slice-eco-signoff-3
+     - aggregation_slice, ECO
+     - PASS, 29 checks (frozen layout and the 200-cell goal among them)
+     - +21.7 ps
+     - +43.3 ps
+     - +223.0 ps
+     - +14.3 ps
+   * - formatter-eco-signoff-1
+     - report_formatter, ECO (the base formatter)
+     - PASS, 28 checks
+     - +12.1 ps
+     - +10.0 ps
+     - +181.6 ps
+     - +7.7 ps
+   * - top-eco-signoff-1
+     - telemetry_loop, ECO
+     - OPEN, 28 checks pass; IR ``tool:`` row open
+     - +29.8 ps
+     - +25.7 ps
+     - +246.9 ps
+     - +2.5 ps
+
+Slack is the worst over both modes, from each run's timing at that corner. The project's own checks on the final databases of both revisions (``make own-layout-checks``, with ``OWN_VARIANT=eco`` for the ECO revision):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base
+     - ECO revision
+   * - flat timing, ``func``: setup SS, hold SS, hold FF
+     - +14.1, +25.0, +5.8 ps
+     - +14.5, +25.0, +6.4 ps
+   * - flat timing, ``shift``: setup SS, hold SS, hold FF
+     - +924.7, +32.7, +8.9 ps
+     - +924.7, +32.7, +8.9 ps
+   * - top IR with the partitions' power spread over their straps, VDD / VSS
+     - 1.24% / 1.30%
+     - 1.24% / 1.30%
+   * - scan shift through every chain, scan capture proof
+     - pass at every level
+     - pass at every level
+   * - clock report
+     - slice and top pass; the formatter's macro clocks lie up to 32.6 ps from its register mean (open)
+     - the same
+   * - level figures
+     - top passes; routed partitions at 64.6% and 63.6% against 56% within 5 points (open)
+     - slice 64.7%, formatter 63.6% (open)
+
+Flat setup in ``func`` binds on the path from the input port ``eg0_valid`` to builder 0's word clock gate (+14.1 ps), the endpoint of the top's own worst setup path, which sign-off reads at +29.8 ps; the 15.7 ps between the two readings was not traced here. It meets the limit in both revisions.

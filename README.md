@@ -1,52 +1,57 @@
 # Eunice-INT telemetry loop
 
-The telemetry loop closes the in-band telemetry mirror-and-modify loop of a 51.2 Tb/s switch. It takes one metadata word per cycle from each of four egress pipes, keeps per-flow latency statistics (packet and byte counts, peak depth, a recursive latency mean and mean deviation) in four aggregation slices, and sends trips and evictions back to ingress as collector packets on a 512-bit loopback. It is built in ASAP7 at 900 MHz as the top level `telemetry_loop` with two hardened partitions, `aggregation_slice` (placed four times) and `report_formatter`.
+The telemetry loop closes the in-band telemetry mirror-and-modify loop of a 51.2 Tb/s switch. It takes one metadata word per cycle from each of four egress pipes, keeps per-flow latency statistics (packet and byte counts, peak depth, a recursive latency mean and mean deviation) in four aggregation slices, and sends trips and evictions back to ingress as collector packets on a 512-bit loopback. It is built in ASAP7 at 900 MHz as the top level `telemetry_loop` with two hardened partitions, `aggregation_slice` (placed four times) and `report_formatter`. It comes in two revisions: the base, and the ECO revision, in which a tripped flow re-arms only once its error has fallen below one deviation.
 
-![Top level after placement: four slices above the builder strip, the formatter along the north edge, the APB registers in the north-west corner](runs/telemetry_loop.png)
+![The routed top (run top-route-17): four slices above the builder strip, the formatter along the north edge, the APB registers in the channel below it at the west](runs/telemetry_loop_final.png)
 
-The specification is in `doc/` (start at `doc/specification.rst`; ports, formats, registers and collision outcomes are in `doc/interface.rst`, the protocol models in `doc/models.rst`, the review findings in `doc/design_review.rst`). Runs and their records are in `runs/`.
+The specification is in `doc/` (start at `doc/specification.rst`; ports, formats, registers and collision outcomes are in `doc/interface.rst`, the protocol models in `doc/models.rst`, the review findings in `doc/design_review.rst`, and chip integration, views and the choice of revision in `doc/integration.rst`). Runs and their records are in `runs/`.
 
 ## Status
 
-**aggregation_slice: signed off** (`SIGNOFF PASS`, 28 checks, run slice-signoff-5, under the locked outline goal). **report_formatter: signed off** (`SIGNOFF PASS`, 28 checks, run formatter-signoff-7). **telemetry_loop: not signed off.** Its last whole sign-off run (top-signoff-3, `runs/top_signoff_3.rst`) passed 25 checks, DRC, LVS, equivalence, crossings and gate-level simulation among them, with slack (setup +29.5 ps, hold +0.1 ps, removal +29.2 ps) and clock slew (36.2 ps at TT) met after the repair ECO now routes clean; it failed on two pending rows that no longer had a miss (since removed), with 6 slew pins over 320 ps at SS (up to 358.9 ps) and the IR `tool:` row open. The flow of this commit is that run's; the routed top was being rebuilt when this was written, so the top's database in a fresh build has not yet been signed off again.
+Figures below are from the flow and sign-off runs of commit 890d1fb and the ECO revision's runs on the same flow (`runs/top_signoff_4.rst`), recorded in `runs/signoff.csv`. Only `SIGNOFF PASS` is signed off.
 
-**ECO revision:** the re-arm rule is specified (`doc/interface.rst`, ECO revision), passes the slice and top benches in that revision (12 runs each, in CI) and the Murphi model with two failing forwarding variants, and is applied to the routed slice by a scripted stage (`make eco`: 176 cells added, 0 moved, 18 removed, against 200). Its sign-off on the ECO slice passed 29 checks, equivalence, frozen layout, DRC and LVS among them, and failed only `record` for want of a recorded row. The top's ECO revision (`make top-eco`) and the hand-off views (`make handoff`) are written but have not been run.
+| Level | Base revision | ECO revision |
+|---|---|---|
+| aggregation_slice | **SIGNOFF PASS**, 28 checks (slice-signoff-6) | **SIGNOFF PASS**, 29 checks, frozen layout included (slice-eco-signoff-3) |
+| report_formatter | **SIGNOFF PASS**, 28 checks (formatter-signoff-7) | **SIGNOFF PASS**, 28 checks (formatter-eco-signoff-1; the base formatter) |
+| telemetry_loop | **SIGNOFF OPEN**, 28 checks pass, DRC and LVS among them; only the IR `tool:` row is open (top-signoff-5) | **SIGNOFF OPEN**, 28 checks pass, DRC and LVS among them; only the IR `tool:` row is open (top-eco-signoff-1) |
 
-![Top level as routed (run top-route-15): four slices above the builder strip, the formatter along the north edge, the APB registers in the north-west corner](runs/telemetry_loop_final.png)
+The top's IR item is listed as a fault of the sign-off command (`signoff/pending`, a `tool:` row): the command puts each partition's whole current on one node at the centre of its supply pin, so the current runs along single M6 straps to the two nearest M7 straps, and it reads 3.71% (VDD) and 6.71% (VSS) over the formatter, again with its version 1.6d. The project's `scripts/ir_partition_check` (`make top-ir-partitions`) stands in, with the same grid, sources and kit resistances and each partition's power spread over its M6 straps: 1.24% (VDD) and 1.30% (VSS) against 2% on the final top. It fails, as it must, on a feed along the west edge only (`make top-ir-partitions-case`).
 
-The RTL is frozen at commit 2294368, the last commit that changed `rtl/`: a later RTL change needs a reason from a report, a review or a failing test. Coverage is at or above 90% of lines and branches at every level and is part of CI. Figures below come from the runs of `runs/first_pass.rst` (partitions, flow of commit 4bea84e) and `runs/top_signoff_2.rst` (top, runs top-signoff-2 and top-flat-3, flow of the commit that adds that record); `runs/signoff.csv` holds the recorded sign-off figures.
-
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Event latency, slice bench | at most 6 cycles | 6 | signoff bench, aggregation_slice |
-| Reports per cycle, top workload | 4.0 | 4.0 | signoff bench, report_formatter |
-| Mutants caught, all / control | 85% / 70% | pass at every level | signoff mutants |
-| Coverage, lines / branches | 90% / 90% | slice 100 / 100; formatter 100 / 100; top 99.8 / 98.9 | signoff coverage, in CI |
-| Setup at SS, 1.111 ns, 5% OCV, 30 ps | slack >= 0 | slice +39.0 ps; formatter +12.1 ps; top +72.7 ps; flat across the hierarchy +39.0 ps | signoff slack; scripts/flat_timing.tcl |
-| Hold at every corner | slack >= 0 | slice +14.2 ps; formatter +7.7 ps; top -7.5 ps at FF (one input port), removal -11.0 ps in shift at FF; flat -0.6 ps at SS, +0.1 ps at FF | signoff slack; scripts/flat_timing.tcl |
-| Record loop, kept for the ECO | 50 ps | +51.5 ps at SS after the repair ECO, hold +14.2 ps at FF | flow report of the repaired slice |
-| Clock slew at TT | 60 ps | slice 29.8 ps, formatter 49.3 ps, top 131.7 ps on 6 pins of one leaf | signoff clocks |
-| Utilization, partitions | 56% | placed 58.3% (slice), 58.4% (formatter); routed 64.6% and 63.6% | scripts/level_figures, flow reports |
-| SLVT share of cells | at most 28% | slice 11.4%, formatter 3.3%, top 4.0% | scripts/level_figures, flow report |
-| Static IR drop at the planned feed points | 1% a partition, 2% the top | slice VDD 0.60%, VSS 0.72%; formatter VDD 0.87%, VSS 0.80%; top VDD 1.24%, VSS 1.29% with each partition's power spread over its straps (sign-off reads 3.71% and 6.71%, see below) | signoff ir; scripts/ir_partition_check |
-| Power at TT | | slice 29.3 mW, formatter 37.7 mW; top 158.1 mW (partitions at their own runs' figures) | signoff power |
-| DRC, LVS, routing, gate-level simulation | clean | pass at every level | signoff |
-| Scan shift through every chain | passes | slice, formatter and top pass on their signed-off databases | scripts/scan_shift_check |
-| Scan ports reach no register with scan_en at 0 | passes | slice, formatter and top pass | scripts/scan_capture_check |
+| Target | Limit | Base | ECO revision | Source |
+|---|---|---|---|---|
+| Event latency, slice bench | at most 6 cycles | 6 | 6 | signoff bench (slice-signoff-6, slice-eco-signoff-3) |
+| Reports per cycle, top workload | 4.0 | 4.0 | 4.0 | signoff bench (formatter-signoff-7, top-signoff-5) |
+| Mutants caught, all / control | 85% / 70% | pass at every level | pass at every level | signoff mutants (the runs above) |
+| Coverage, lines / branches | 90% / 90% | slice 100 / 100; formatter 100 / 100; top 99.8 / 98.9 | slice 100 / 100 | signoff coverage, in CI |
+| Setup at SS, 1.111 ns, 5% OCV, 30 ps | slack >= 0 | slice +39.0 ps; formatter +12.1 ps; top +29.8 ps; flat +14.1 ps (`func`), +924.7 ps (`shift`) | slice +21.7 ps; top +29.8 ps; flat +14.5 ps (`func`), +924.7 ps (`shift`) | signoff slack; `make flat-timing` |
+| Hold at FF (worst corner) | slack >= 0 | slice +14.2 ps; formatter +7.7 ps; top +2.4 ps; flat +5.8 ps (`func`), +8.9 ps (`shift`) | slice +14.3 ps; top +2.5 ps; flat +6.4 ps (`func`), +8.9 ps (`shift`) | signoff slack; `make flat-timing` |
+| Record loop, 50 ps kept for the ECO | 50 ps in the base | +51.5 ps at SS, hold +17.6 ps at FF | +31.0 ps at SS, hold +18.2 ps at FF | `make slice-record-loop` on sign-off's extraction (slice-signoff-6, slice-eco-signoff-3) |
+| ECO cells added or moved, each slice | at most 200 | | 176 added, 0 moved (18 removed) | signoff goals (slice-eco-signoff-3); `make eco-budget-case` fails at 377 |
+| Clock slew at TT | 60 ps | pass at every level | pass at every level | signoff clocks |
+| Outline, partitions | the locked die-area goal, 56% of the first pass's placed area | slice 11,494.9 um2 (goal 11,951); formatter 16,018.4 um2 (goal 16,694) | the same outlines | signoff goals |
+| Utilization, partitions | 56% planned, within 5 points | placed 58.3% and 58.4%; routed 64.6% and 63.6% (open) | | `scripts/level_figures` |
+| SLVT share of cells | at most 28% | slice 11.4%, formatter 3.3%, top 4.0% | | `scripts/level_figures` |
+| Static IR drop at the planned feed points | 1% a partition, 2% the top | slice 0.60% / 0.72%, formatter 0.87% / 0.80% (VDD / VSS, signoff ir); top 1.24% / 1.30% (stand-in, see above) | top 1.24% / 1.30% (stand-in) | signoff ir; `scripts/ir_partition_check` |
+| Power at TT | | slice 29.3 mW, formatter 37.7 mW, top 158.1 mW | slice 29.3 mW, top 158.1 mW | signoff power |
+| DRC, LVS, routing, gate-level simulation, equivalence | clean | pass at every level | pass at every level | signoff |
+| Scan shift through every chain; scan ports reach no register with `scan_en` at 0 | passes | slice, formatter and top pass | slice, formatter and top pass | `scripts/scan_shift_check`, `scripts/scan_capture_check` |
 
 Open items, each in `signoff/pending` or below:
 
-- The top's clock: its tree is built for its own registers in two groups (builder strip and north-west corner), and a trunk up the channel between slices 1 and 2 feeds the partitions and the north group. Every group is brought to one mean clock arrival against the partitions' register insertion delay, which their views record (`flow/telemetry_loop/post_cts.tcl`); at global route the group means lie within 23.8 ps at SS and 15.0 ps at FF, and on the signed-off database the partitions' registers lie 2.3 to 37.2 ps from the top's mean (run top-route-14, scripts/clock_report). This replaced the first pass's delay chains, which had left hold 99.7 ps short.
-- The top's whole sign-off run (top-signoff-2) fails on clock slew: 131.7 ps against 60 ps at TT on 6 pins of one leaf of the north register group, which also reaches two of builder 0's registers at the south edge. Open and listed: hold, 7.5 ps short at FF on one input port (`eg0_valid`); removal in `shift`, 11.0 ps short at FF at the main reset synchronizer; slew, 72 pins over 320 ps at SS (up to 452.5 ps) at buffers from the placement repair. These are what the repair ECO fixes, but at the top its detailed route kept 208 violations in the builder strip however the nets were routed afresh, so the routed top went to sign-off without it (`runs/top_signoff_2.rst`).
-- Flat timing across the hierarchy (`make flat-timing`, on sign-off's netlists and parasitics of every level) had been timed without wire parasitics: the script read every file under a parasitics name that no corner used. With the reading fixed, it showed the top's nets into the partitions: one `cfg_floor` bit reached the slices with 1.4 ns of slew at SS and missed setup by 291 ps, which the partitions' views hid, since their input constraints are scalars timed with ideal edges. The views now put an 80 ps transition limit on every partition input, and the top buffers those nets (`runs/top_signoff_2.rst`). On sign-off's databases of top-signoff-2 flat timing meets setup (+39.0 ps in `func`, +928.6 ps in `shift`) and misses hold in `func` by 0.6 ps at SS (`scan_in[0]` into builder 0).
-- IR drop at the top is listed as a fault of the sign-off command (a `tool:` row): it puts each partition's whole current on one node at the centre of its supply pin, so the current runs along single M6 straps to the nearest M7 straps, and it reads 3.71% (VDD) and 6.71% (VSS) over the formatter. The project's `scripts/ir_partition_check` (`make top-ir-partitions`) stands in, with the same grid, sources and kit resistances and each partition's power spread over its M6 straps: 1.24% (VDD) and 1.29% (VSS) against 2%, of which the top grid to the partitions' vias takes 0.99% and 1.11%. It fails, as it must, on a feed along the west edge only (`make top-ir-partitions-case`).
-- Gate-level simulation at the top runs the partitions as RTL. The top testbench now holds their assertions off until three clock edges with `rst_n` low have passed, since from an all-ones start the formatter's registered reset reaches its assertions one edge late; the RTL is unchanged.
-- The scan ports' setup is no longer checked at the functional clock: the specification budgets them at 4 ns in `shift` only, and `scripts/scan_capture_check` proves on every level's netlist that with `scan_en` at 0 they reach no register (it fails, as it must, on a netlist with a scan enable tied high, in CI).
-- The formatter's macro clocks lie up to 32.6 ps from its registers' mean (the project's bound is 30 ps), and its register skew is 97.2 ps at SS (scripts/clock_report on its signed-off database).
-- Utilization: both partitions are placed above 56%. Cores of 11,481 um2 (slice) and 15,946 um2 (formatter) give 56% at placement.
-- Hold buffers: 4,093 in the slice and 5,281 in the formatter, counted by name in the signed-off databases (design review R10).
-- The top's repair ECO route is fragile: with a global-route slew margin of 40% it stuck at 410 clock-to-rail spacing violations after every net was routed afresh (run top-route-16); its cause is not found.
-- The formatter was not rebuilt for its clock and hold-cell figures (`runs/hold_buffers.rst`).
+- The top's IR row (`tool:`), above.
+- Utilization: the routed partitions stand at 64.6% (slice) and 63.6% (formatter), beyond the plan's 5 points over 56%; placed, they are 58.3% and 58.4%. The outlines are the locked die-area goal's, sized at 56% of the first pass's placed area; the hold cells (4,093 in the slice, 5,281 in the formatter, `runs/hold_buffers.rst`) make most of the rise.
+- The formatter's clock: its macro clocks lie from -32.3 to +32.6 ps of its registers' mean at SS against the plan's 30 ps (design review R10), and its register skew is 97.2 ps at SS (`scripts/clock_report`). A change of the macro clocks' attachment was tried in memory only; the formatter was not rebuilt, so its hold-cell count is unchanged.
+- The top's hold margin is small: +2.4 ps at FF on sign-off's own reading and +5.8 ps in flat timing, against the 6 ps that the specification asks each partition to keep for the flat figure.
+- The top's repair ECO route was fragile once: with a global-route slew margin of 40% it stuck at 410 clock-to-rail spacing violations after every net was routed afresh (run top-route-16); its cause is not found, and the flow stays at the margin that routed clean.
+- Gate-level simulation at the top runs the partitions as RTL.
+- Release 1.0 has not been made: `make signoff` has not been run from a clean checkout with an empty build folder, nor `signoff run --release` at every level, and no `v1.0` tag exists.
+
+The RTL is frozen at commit 2294368, the last commit that changed `rtl/`; the ECO revision's RTL and benches are that RTL with `eco/rtl.patch` and `eco/tb.patch` applied (`make eco-source`). Coverage is at or above 90% of lines and branches at every level and is part of CI.
+
+## Hand-off
+
+`make handoff` builds, for each revision, the top's GDS with the partitions' layouts merged, LEF abstracts of the partitions and the top, Liberty of each at SS, TT and FF (one corner a session), every level's netlist, every level's SPEF at each corner from sign-off's extraction, and SDC by mode, in `build/handoff/base` and `build/handoff/eco` with a checksum manifest. None of them is committed. `doc/integration.rst` describes them, the pins, clocks, modes, port budgets, power feed points, IR figures and the record loop's timing, and how to choose a revision.
 
 ## Build and test
 
@@ -56,7 +61,7 @@ The test command, which CI runs on a clean checkout:
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at every level, the project's own checks (the slice at 128 and 512 sets, the four-state reset simulation, and the scan capture proof on its passing and failing cases), the slice's flow through global placement with its constraint, endpoint, macro and supply gate, `signoff run --early` at every level and the floorplan check.
 
-`make signoff` rebuilds every level from a clean checkout through the repair ECO to GDS, runs the whole `signoff run` at each level (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), and then the project's own checks on the layouts (`make own-layout-checks`: scan shift through every chain, the scan capture proof, utilization and SLVT share, channel widths, clock skew, insertion delay and macro clock offsets, the top grid's IR drop with the partitions' power spread over their straps, and flat timing across the hierarchy at SS and FF). Each stage is redone when the content of its inputs changes. Other targets: `make slice-place`, `formatter-place` and `top-place` (and `-synth`, `-floorplan`, `-global-place`, `-cts`, `-grt`, `-route`, `-final`, `-repair`, `-views`, `-report`, `-repair-report`, `-picture`, `-final-picture`) run the flow level by level; `make model` runs the Murphi models (outside CI).
+`make signoff` rebuilds every level of both revisions from a clean checkout through the repair ECO to GDS (the ECO revision through `make eco`, the slice's functional ECO on its signed-off database, and `make top-eco`), runs the whole `signoff run` at each level of each revision (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), and then the project's own checks on the layouts (`make own-layout-checks`: scan shift through every chain, the scan capture proof, utilization and SLVT share, channel widths, clock skew, insertion delay and macro clock offsets, the top grid's IR drop with the partitions' power spread over their straps, and flat timing across the hierarchy at SS and FF). Each stage is redone when the content of its inputs changes. Other targets: `make slice-place`, `formatter-place` and `top-place` (and `-synth`, `-floorplan`, `-global-place`, `-cts`, `-grt`, `-route`, `-final`, `-repair`, `-views`, `-report`, `-repair-report`, `-picture`, `-final-picture`) run the flow level by level; `make model` runs the Murphi models (outside CI).
 
 Tools that the project needs and that the machine provides: the `signoff` command (the project's sign-off), Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), OpenSTA, Verilator, Icarus Verilog, KLayout and Rumur. `.ci/run` installs the Debian packages that the checks use beyond these.
 
