@@ -157,3 +157,5 @@ Slack is the worst over both modes, from each run's timing at that corner. The p
      - slice 64.7%, formatter 63.6% (open)
 
 Flat setup in ``func`` binds on the path from the input port ``eg0_valid`` to builder 0's word clock gate (+14.1 ps), the endpoint of the top's own worst setup path, which sign-off reads at +29.8 ps; the 15.7 ps between the two readings was not traced here. It meets the limit in both revisions.
+
+Two trial runs under the release bars (``signoff run --release``, not recorded), on the same databases: report_formatter passes 29 checks. telemetry_loop fails only ``ir``, with 29 checks passing, since under those bars its ``tool:`` row is an open item that fails.

@@ -45,7 +45,7 @@ Open items, each in `signoff/pending` or below:
 - The top's hold margin is small: +2.4 ps at FF on sign-off's own reading and +5.8 ps in flat timing, against the 6 ps that the specification asks each partition to keep for the flat figure.
 - The top's repair ECO route was fragile once: with a global-route slew margin of 40% it stuck at 410 clock-to-rail spacing violations after every net was routed afresh (run top-route-16); its cause is not found, and the flow stays at the margin that routed clean.
 - Gate-level simulation at the top runs the partitions as RTL.
-- Release 1.0 has not been made: `make signoff` has not been run from a clean checkout with an empty build folder, nor `signoff run --release` at every level, and no `v1.0` tag exists.
+- Release 1.0 has not been made: `make signoff` has not been run from a clean checkout with an empty build folder, nor `signoff run --release` at every level of both revisions, and no `v1.0` tag exists. Two trial runs under the release bars, not recorded, were made on the databases of this commit's runs. report_formatter passes 29 checks. telemetry_loop fails only the IR item, 29 checks passing, since its `tool:` row counts as open there.
 
 The RTL is frozen at commit 2294368, the last commit that changed `rtl/`; the ECO revision's RTL and benches are that RTL with `eco/rtl.patch` and `eco/tb.patch` applied (`make eco-source`). Coverage is at or above 90% of lines and branches at every level and is part of CI.
 
