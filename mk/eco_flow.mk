@@ -46,7 +46,9 @@ $(eco_stamps)/patch.key: $(eco_stamps)/synth.key FORCE
 	@printf 'ECO_BASE_ODB: $(ECO_BASE_ODB)\nECO_LIBERTY: $(ECO_LIBERTY)\n' \
 	  | $(PYTHON_EXE) flow/stage_key.py --out $@ --after $< flow/eco_patch.py flow/eco_netlist.tcl
 
-$(eco_stamps)/patch.done: $(eco_stamps)/patch.key $(eco_stamps)/synth.done
+# (after the base slice's repair stage, which writes the database that the patch reads: a clean build had
+# started the patch before it)
+$(eco_stamps)/patch.done: $(eco_stamps)/patch.key $(eco_stamps)/synth.done build/aggregation_slice/stamps/repair.done
 	mkdir -p $(ECO_WORK)/patch
 	$(eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_netlist.tcl RUN_LOG_NAME_STEM=eco_netlist \
 	  ECO_ODB=$(CURDIR)/$(ECO_BASE_ODB) ECO_DUMP=$(eco_work)/patch/base.tsv
@@ -60,14 +62,22 @@ $(eco_stamps)/patch.done: $(eco_stamps)/patch.key $(eco_stamps)/synth.done
 # reading.
 ECO_LAYOUT_SETUP_MARGIN := 30
 ECO_BASE_SPEF := build/signoff/aggregation_slice-base/parasitics
-eco_spef = $(if $(wildcard $(ECO_BASE_SPEF)/SS.spef $(ECO_BASE_SPEF)/FF.spef), \
-  ECO_SPEF_SLOW=$(CURDIR)/$(ECO_BASE_SPEF)/SS.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO_BASE_SPEF)/FF.spef)
+eco_spef = ECO_SPEF_SLOW=$(CURDIR)/$(ECO_BASE_SPEF)/SS.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO_BASE_SPEF)/FF.spef
+
+# The layout reads sign-off's extraction of the base slice. Under make signoff (or make with no goal) it waits
+# for the slice's sign-off run of that invocation, which rewrites the extraction; with other goals it runs the
+# slice's sign-off only where no extraction is there yet.
+ECO_AFTER_SIGNOFF := $(if $(filter all signoff signoff-eco signoff-slice-eco signoff-top-eco,$(or $(MAKECMDGOALS),all)),\
+  signoff-slice,$(if $(wildcard $(ECO_BASE_SPEF)/SS.spef),,signoff-slice))
 
 # (keyed on the edits themselves, so that a change of the patch script that gives the same edits routes nothing;
 # and on the parasitics without their *DATE line, which every sign-off run writes anew)
-$(eco_stamps)/layout.key: FORCE | $(eco_stamps)/patch.done
+$(eco_stamps)/layout.key: FORCE | $(eco_stamps)/patch.done $(ECO_AFTER_SIGNOFF)
+	@for spef in $(ECO_BASE_SPEF)/SS.spef $(ECO_BASE_SPEF)/FF.spef; do \
+	  test -s $$spef || { echo "ECO layout: no sign-off extraction $$spef of the base slice (make signoff-slice)"; exit 1; }; \
+	done
 	@printf 'ECO_BASE_ODB: $(ECO_BASE_ODB)\nECO_EDITS: $(ECO_WORK)/patch/edits.tcl\nECO_THREADS: $(ECO_THREADS)\nECO_SPEF: %s\nECO_SETUP_MARGIN: $(ECO_LAYOUT_SETUP_MARGIN)\nDONT_USE_CELLS: $(FLOW_DONT_USE)\n' \
-	  "$$(for spef in $(wildcard $(ECO_BASE_SPEF)/SS.spef $(ECO_BASE_SPEF)/FF.spef); do grep -v '^\*DATE' $$spef | sha256sum | cut -c1-64; done | tr '\n' ' ')" \
+	  "$$(for spef in $(ECO_BASE_SPEF)/SS.spef $(ECO_BASE_SPEF)/FF.spef; do grep -v '^\*DATE' $$spef | sha256sum | cut -c1-64; done | tr '\n' ' ')" \
 	  | $(PYTHON_EXE) flow/stage_key.py --out $@ flow/aggregation_slice/eco.tcl $(ECO_SDC)
 
 $(eco_stamps)/layout.done: $(eco_stamps)/layout.key

@@ -3,20 +3,20 @@
 
 SIGNOFF_ARGS ?=
 
-# partitions first, since the top's levels check reads their runs under build/signoff
+# A partition's run may fail or stay open without stopping the top's, whose levels check reads the partitions'
+# runs under build/signoff and fails on any that did not pass. Under make -j the partitions' runs go beside the
+# top's flow, and the top's run waits for them.
 .PHONY: signoff signoff-slice signoff-formatter signoff-top
 signoff: signoff-top
 	$(MAKE) --no-print-directory own-layout-checks
 
 signoff-slice: build/aggregation_slice/stamps/repair.done
-	signoff run signoff/aggregation_slice.toml $(SIGNOFF_ARGS)
+	-signoff run signoff/aggregation_slice.toml $(SIGNOFF_ARGS)
 
 signoff-formatter: build/report_formatter/stamps/repair.done
-	signoff run signoff/report_formatter.toml $(SIGNOFF_ARGS)
+	-signoff run signoff/report_formatter.toml $(SIGNOFF_ARGS)
 
-signoff-top: build/telemetry_loop/stamps/repair.done
-	-$(MAKE) --no-print-directory signoff-slice
-	-$(MAKE) --no-print-directory signoff-formatter
+signoff-top: build/telemetry_loop/stamps/repair.done signoff-slice signoff-formatter
 	signoff run signoff/telemetry_loop.toml $(SIGNOFF_ARGS)
 
 # the ECO revision: the ECO slice, the base formatter and the top on the ECO slice, each signed off under
@@ -27,12 +27,10 @@ signoff-eco: signoff-top-eco
 	$(MAKE) --no-print-directory own-layout-checks OWN_VARIANT=eco
 
 signoff-slice-eco: eco-source eco-final
-	signoff run signoff/aggregation_slice.toml -D variant=eco $(SIGNOFF_ARGS)
+	-signoff run signoff/aggregation_slice.toml -D variant=eco $(SIGNOFF_ARGS)
 
 signoff-formatter-eco: eco-source build/report_formatter/stamps/repair.done
-	signoff run signoff/report_formatter.toml -D variant=eco $(SIGNOFF_ARGS)
+	-signoff run signoff/report_formatter.toml -D variant=eco $(SIGNOFF_ARGS)
 
-signoff-top-eco: eco-source top-eco
-	-$(MAKE) --no-print-directory signoff-slice-eco
-	-$(MAKE) --no-print-directory signoff-formatter-eco
+signoff-top-eco: eco-source top-eco signoff-slice-eco signoff-formatter-eco
 	signoff run signoff/telemetry_loop.toml -D variant=eco $(SIGNOFF_ARGS)
