@@ -276,3 +276,13 @@ Each row is one flow run that decided something. Slack is at SS with 30 ps of se
      - 0
      - 1,327.0
      - :doc:`top_signoff_4`
+   * - release-1
+     - every level, both revisions
+     - ``make signoff`` from a clean checkout with an empty build folder (6e91826, continued on bfb6972 after the ECO stages' order was fixed), then ``signoff run --release`` at every level: every recorded figure reproduced; partitions pass under the release bars, the top fails there on its IR ``tool:`` item alone
+     - +29.8 (top, sign-off)
+     - not read
+     - +2.4 (top, FF, sign-off)
+     - 0 (global route)
+     - 0
+     - 1,327.0 (top)
+     - :doc:`release_1_0`

@@ -8,29 +8,29 @@ The specification is in `doc/` (start at `doc/specification.rst`; ports, formats
 
 ## Status
 
-Figures below are from the flow and sign-off runs of commit 890d1fb and the ECO revision's runs on the same flow (`runs/top_signoff_4.rst`), recorded in `runs/signoff.csv`. Only `SIGNOFF PASS` is signed off.
+Release 1.0 is tagged `v1.0`. Its figures are from the release build (`runs/release_1_0.rst`): `make signoff` from a clean checkout with an empty build folder (commit 6e91826, stopped once to fix the order of the ECO stages in commit bfb6972 and continued on the same build folder), which reproduced every figure already recorded in `runs/signoff.csv`, and `signoff run --release` at every level of both revisions. The tagged commit differs from bfb6972 only in documentation, run records and the text of `signoff/pending`. Only `SIGNOFF PASS` is signed off.
 
 | Level | Base revision | ECO revision |
 |---|---|---|
-| aggregation_slice | **SIGNOFF PASS**, 28 checks (slice-signoff-6) | **SIGNOFF PASS**, 29 checks, frozen layout included (slice-eco-signoff-3) |
-| report_formatter | **SIGNOFF PASS**, 28 checks (formatter-signoff-7) | **SIGNOFF PASS**, 28 checks (formatter-eco-signoff-1; the base formatter) |
-| telemetry_loop | **SIGNOFF OPEN**, 28 checks pass, DRC and LVS among them; only the IR `tool:` row is open (top-signoff-5) | **SIGNOFF OPEN**, 28 checks pass, DRC and LVS among them; only the IR `tool:` row is open (top-eco-signoff-1) |
+| aggregation_slice | **SIGNOFF PASS**, 28 checks (slice-signoff-7); under the release bars **SIGNOFF PASS**, 29 checks (slice-release-1) | **SIGNOFF PASS**, 29 checks, frozen layout included (slice-eco-signoff-4); release bars **SIGNOFF PASS**, 30 checks (slice-eco-release-1) |
+| report_formatter | **SIGNOFF PASS**, 28 checks (formatter-signoff-8); release bars **SIGNOFF PASS**, 29 checks (formatter-release-1) | the base formatter: **SIGNOFF PASS**, 28 checks (formatter-eco-signoff-2); release bars **SIGNOFF PASS**, 29 checks (formatter-eco-release-1) |
+| telemetry_loop | **SIGNOFF OPEN**, 28 checks pass, DRC and LVS among them; only the IR `tool:` row is open (top-signoff-6). Release bars: **SIGNOFF FAIL** on the IR item alone, 29 checks passing (top-release-1) | **SIGNOFF OPEN**, 28 checks pass; only the IR `tool:` row is open (top-eco-signoff-2). Release bars: **SIGNOFF FAIL** on the IR item alone, 29 checks passing (top-eco-release-1) |
 
-The top's IR item is listed as a fault of the sign-off command (`signoff/pending`, a `tool:` row): the command puts each partition's whole current on one node at the centre of its supply pin, so the current runs along single M6 straps to the two nearest M7 straps, and it reads 3.71% (VDD) and 6.71% (VSS) over the formatter, again with its version 1.6d. The project's `scripts/ir_partition_check` (`make top-ir-partitions`) stands in, with the same grid, sources and kit resistances and each partition's power spread over its M6 straps: 1.24% (VDD) and 1.30% (VSS) against 2% on the final top. It fails, as it must, on a feed along the west edge only (`make top-ir-partitions-case`).
+The top's IR item is listed as a fault of the sign-off command (`signoff/pending`, a `tool:` row): the command puts each partition's whole current on one node at the centre of its supply pin, so the current runs along single M6 straps to the two nearest M7 straps, and it reads 3.71% (VDD) and 6.71% (VSS) over the formatter, again with its version 1.6d in the release build (top-signoff-6). Under the release bars no item may be open, so the top fails there on this item alone. The project's `scripts/ir_partition_check` (`make top-ir-partitions`) stands in, with the same grid, sources and kit resistances and each partition's power spread over its M6 straps: 1.24% (VDD) and 1.30% (VSS) against 2% on the final top of each revision. It fails, as it must, on a feed along the west edge only (`make top-ir-partitions-case`).
 
 | Target | Limit | Base | ECO revision | Source |
 |---|---|---|---|---|
-| Event latency, slice bench | at most 6 cycles | 6 | 6 | signoff bench (slice-signoff-6, slice-eco-signoff-3) |
-| Reports per cycle, top workload | 4.0 | 4.0 | 4.0 | signoff bench (formatter-signoff-7, top-signoff-5) |
+| Event latency, slice bench | at most 6 cycles | 6 | 6 | signoff bench (slice-signoff-7, slice-eco-signoff-4) |
+| Reports per cycle, top workload | 4.0 | 4.0 | 4.0 | signoff bench (formatter-signoff-8, top-signoff-6) |
 | Mutants caught, all / control | 85% / 70% | pass at every level | pass at every level | signoff mutants (the runs above) |
 | Coverage, lines / branches | 90% / 90% | slice 100 / 100; formatter 100 / 100; top 99.8 / 98.9 | slice 100 / 100 | signoff coverage, in CI |
 | Setup at SS, 1.111 ns, 5% OCV, 30 ps | slack >= 0 | slice +39.0 ps; formatter +12.1 ps; top +29.8 ps; flat +14.1 ps (`func`), +924.7 ps (`shift`) | slice +21.7 ps; top +29.8 ps; flat +14.5 ps (`func`), +924.7 ps (`shift`) | signoff slack; `make flat-timing` |
 | Hold at FF (worst corner) | slack >= 0 | slice +14.2 ps; formatter +7.7 ps; top +2.4 ps; flat +5.8 ps (`func`), +8.9 ps (`shift`) | slice +14.3 ps; top +2.5 ps; flat +6.4 ps (`func`), +8.9 ps (`shift`) | signoff slack; `make flat-timing` |
-| Record loop, 50 ps kept for the ECO | 50 ps in the base | +51.5 ps at SS, hold +17.6 ps at FF | +31.0 ps at SS, hold +18.2 ps at FF | `make slice-record-loop` on sign-off's extraction (slice-signoff-6, slice-eco-signoff-3) |
-| ECO cells added or moved, each slice | at most 200 | | 176 added, 0 moved (18 removed) | signoff goals (slice-eco-signoff-3); `make eco-budget-case` fails at 377 |
+| Record loop, 50 ps kept for the ECO | 50 ps in the base | +51.5 ps at SS, hold +17.6 ps at FF | +31.0 ps at SS, hold +18.2 ps at FF | `make slice-record-loop` on sign-off's extraction (slice-signoff-7, slice-eco-signoff-4) |
+| ECO cells added or moved, each slice | at most 200 | | 176 added, 0 moved (18 removed) | signoff goals (slice-eco-signoff-4); `make eco-budget-case` fails at 377 |
 | Clock slew at TT | 60 ps | pass at every level | pass at every level | signoff clocks |
 | Outline, partitions | the locked die-area goal, 56% of the first pass's placed area | slice 11,494.9 um2 (goal 11,951); formatter 16,018.4 um2 (goal 16,694) | the same outlines | signoff goals |
-| Utilization, partitions | 56% planned, within 5 points | placed 58.3% and 58.4%; routed 64.6% and 63.6% (open) | | `scripts/level_figures` |
+| Utilization, partitions | 56% planned, within 5 points | placed 58.3% and 58.4%; routed 64.6% and 63.6% (open) | ECO slice routed 64.7% (open) | `scripts/level_figures` |
 | SLVT share of cells | at most 28% | slice 11.4%, formatter 3.3%, top 4.0% | | `scripts/level_figures` |
 | Static IR drop at the planned feed points | 1% a partition, 2% the top | slice 0.60% / 0.72%, formatter 0.87% / 0.80% (VDD / VSS, signoff ir); top 1.24% / 1.30% (stand-in, see above) | top 1.24% / 1.30% (stand-in) | signoff ir; `scripts/ir_partition_check` |
 | Power at TT | | slice 29.3 mW, formatter 37.7 mW, top 158.1 mW | slice 29.3 mW, top 158.1 mW | signoff power |
@@ -45,7 +45,7 @@ Open items, each in `signoff/pending` or below:
 - The top's hold margin is small: +2.4 ps at FF on sign-off's own reading and +5.8 ps in flat timing, against the 6 ps that the specification asks each partition to keep for the flat figure.
 - The top's repair ECO route was fragile once: with a global-route slew margin of 40% it stuck at 410 clock-to-rail spacing violations after every net was routed afresh (run top-route-16); its cause is not found, and the flow stays at the margin that routed clean.
 - Gate-level simulation at the top runs the partitions as RTL.
-- Release 1.0 has not been made: `make signoff` has not been run from a clean checkout with an empty build folder, nor `signoff run --release` at every level of both revisions, and no `v1.0` tag exists. Two trial runs under the release bars, not recorded, were made on the databases of this commit's runs. report_formatter passes 29 checks. telemetry_loop fails only the IR item, 29 checks passing, since its `tool:` row counts as open there.
+- Release 1.0 was built as one `make signoff` stopped once and continued on the same build folder (above); a `make signoff` of one commit from an empty build folder in one piece has not been run.
 
 The RTL is frozen at commit 2294368, the last commit that changed `rtl/`; the ECO revision's RTL and benches are that RTL with `eco/rtl.patch` and `eco/tb.patch` applied (`make eco-source`). Coverage is at or above 90% of lines and branches at every level and is part of CI.
 
@@ -61,7 +61,7 @@ The test command, which CI runs on a clean checkout:
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at every level, the project's own checks (the slice at 128 and 512 sets, the four-state reset simulation, and the scan capture proof on its passing and failing cases), the slice's flow through global placement with its constraint, endpoint, macro and supply gate, `signoff run --early` at every level and the floorplan check.
 
-`make signoff` rebuilds every level of both revisions from a clean checkout through the repair ECO to GDS (the ECO revision through `make eco`, the slice's functional ECO on its signed-off database, and `make top-eco`), runs the whole `signoff run` at each level of each revision (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), and then the project's own checks on the layouts (`make own-layout-checks`: scan shift through every chain, the scan capture proof, utilization and SLVT share, channel widths, clock skew, insertion delay and macro clock offsets, the top grid's IR drop with the partitions' power spread over their straps, and flat timing across the hierarchy at SS and FF). Each stage is redone when the content of its inputs changes. Other targets: `make slice-place`, `formatter-place` and `top-place` (and `-synth`, `-floorplan`, `-global-place`, `-cts`, `-grt`, `-route`, `-final`, `-repair`, `-views`, `-report`, `-repair-report`, `-picture`, `-final-picture`) run the flow level by level; `make model` runs the Murphi models (outside CI).
+`make signoff` rebuilds every level of both revisions from a clean checkout through the repair ECO to GDS (the ECO revision through `make eco`, the slice's functional ECO on its signed-off database, and `make top-eco`), runs the whole `signoff run` at each level of each revision (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), and then the project's own checks on the layouts (`make own-layout-checks`: scan shift through every chain, the scan capture proof, utilization and SLVT share, channel widths, clock skew, insertion delay and macro clock offsets, the top grid's IR drop with the partitions' power spread over their straps, and flat timing across the hierarchy at SS and FF). Each stage is redone when the content of its inputs changes. `make -j3 signoff` runs the partitions' flows, their sign-off runs and the ECO slice beside the top's flow; from an empty build folder the release build took about five hours on this machine's 15 cores, its two runs together (`runs/release_1_0.rst`). Other targets: `make slice-place`, `formatter-place` and `top-place` (and `-synth`, `-floorplan`, `-global-place`, `-cts`, `-grt`, `-route`, `-final`, `-repair`, `-views`, `-report`, `-repair-report`, `-picture`, `-final-picture`) run the flow level by level; `make model` runs the Murphi models (outside CI).
 
 Tools that the project needs and that the machine provides: the `signoff` command (the project's sign-off), Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), OpenSTA, Verilator, Icarus Verilog, KLayout and Rumur. `.ci/run` installs the Debian packages that the checks use beyond these.
 
