@@ -51,13 +51,15 @@ foreach line [split $report \n] {
     continue
   }
   set pin [get_pins -quiet $name]
-  if {![llength $pin]} {
-    set pin [get_ports -quiet $name]
+  if {[llength $pin]} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+  } else {
+    set port [get_ports -quiet $name]
+    if {![llength $port]} {
+      error "unparsed line in the annotation report: $line"
+    }
+    set net [[sta::sta_to_db_port $port] getNet]
   }
-  if {![llength $pin]} {
-    error "unparsed line in the annotation report: $line"
-  }
-  set net [[sta::sta_to_db_pin $pin] getNet]
   if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     incr missing
     puts "no parasitics on the net of $name"
@@ -170,7 +172,11 @@ proc endpoint_class {pin} {
   set port [get_property $pin lib_pin_name]
   regsub {\[[0-9]+\]$} $port {} port
   if {[$master isBlock]} {
-    return [list macro_input $port]
+    # a hardened partition at the top, or a memory inside a partition
+    if {[string match fake* [$master getName]]} {
+      return [list macro_input $port]
+    }
+    return [list partition_input [$master getName]/$port]
   }
   if {[string match ICG* [$master getName]]} {
     return [list clock_gate_enable $port]
@@ -188,8 +194,9 @@ proc start_kind {pin clock_pin} {
   if {$clock_pin eq ""} {
     return other
   }
-  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-    return macro
+  set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+  if {[$master isBlock]} {
+    return [expr {[string match fake* [$master getName]] ? "macro" : "partition"}]
   }
   return register
 }
@@ -204,7 +211,7 @@ dict for {name inst} $hold {
   if {![llength $ends]} {
     incr unconstrained
     puts $out [join [list $name [[$inst getMaster] getName] [dict get $head $name] \
-      [dict get $length [dict get $head $name]] [dict get $position $name] - - - unconstrained - - - - - - - - -] \t]
+      [dict get $length [dict get $head $name]] [dict get $position $name] - - - unconstrained - - - - - - - -] \t]
     continue
   }
   set end [lindex $ends 0]
