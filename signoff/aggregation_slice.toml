@@ -2,8 +2,10 @@ include = ["signoff/aggregation_slice.limits.toml", "signoff/aggregation_slice.s
 name = "aggregation_slice-$variant"
 
 # the silence run waits 2^23 idle cycles for the hold flags to clear, which the gate-level simulation does not
-# finish within the default time-out
-patience = 2
+# finish within the default time-out: on the final netlist it took 2,312 s (2,275 s of CPU) on a quiet machine
+# (run slice-signoff-8), and under make -j3 signoff it passed the 40 minutes of patience 2 and failed; 3 gives
+# 60 minutes
+patience = 3
 
 [vars]
 variant = "base"
