@@ -11,7 +11,7 @@ gds = "build/aggregation_slice/signoff/eco/final.gds"
 start = "build/aggregation_slice/signoff/final.odb"
 keep = ["outline", "pins", "pin_order", "ports", "clock_tree", "placement"]
 except = [
-  "_39969_", "_39967_", "hold6113", "_36641_", "_36640_", "hold6912", "_47376_",
+  "_39969_", "_39967_", "hold6026", "_36641_", "_36640_", "_47376_",
   "place4376", "place4377", "place4378", "place4379", "place4380", "place4381", "place4382", "place4383",
   "place4384", "place4385", "place4386",
 ]
