@@ -2,7 +2,7 @@
 
 .PHONY: own-checks sets-check reset-x-check scan-capture-cases
 
-own-checks: sets-check reset-x-check scan-capture-cases clock-network-case
+own-checks: sets-check reset-x-check scan-capture-cases clock-network-case signoff-verdicts-case
 
 # the proof behind the scan ports' setup exception, on two small netlists: it passes where the scan enable
 # reaches every scan flop, and fails where one flop's enable is tied high
