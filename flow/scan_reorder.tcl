@@ -177,7 +177,10 @@ proc reorder_settle_ends {chain} {
 }
 
 # the scan flop whose SI a net reaches, directly or through buffers that the repairs put on the way, with the
-# net on its SI pin, or ""
+# net on its SI pin, or "". At the top a shift path runs along a functional net through the wire buffers
+# that the placement's repair put on it: one reached the next SI through 7 of them (this release's trial
+# build, where a limit of 4 buffers ended the traced chain at 765 of its 1,317 flops), so up to 16 are
+# followed, and a traced chain must end at its scan-out port's buffer.
 proc reorder_next {net depth} {
   set buffers {}
   foreach iterm [$net getITerms] {
@@ -193,7 +196,7 @@ proc reorder_next {net depth} {
       lappend buffers $inst
     }
   }
-  if {$depth < 4} {
+  if {$depth < 16} {
     foreach buffer $buffers {
       set found [reorder_next [[$buffer findITerm Y] getNet] [expr {$depth + 1}]]
       if {$found ne ""} {
@@ -202,6 +205,27 @@ proc reorder_next {net depth} {
     }
   }
   return ""
+}
+
+# whether NET reaches the input of BUFFER, directly or through up to 16 buffers
+proc reorder_reaches {net buffer depth} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {$inst eq $buffer} {
+      return 1
+    }
+    set master [[$inst getMaster] getName]
+    if {$depth < 16 && ([string match BUF* $master] || [string match HB* $master])} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL" && [reorder_reaches $out $buffer [expr {$depth + 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 # the flops of one chain, from its scan-in port along SI and QN to its scan-out port's buffer
@@ -235,6 +259,11 @@ proc reorder_chain {block scan_in scan_out} {
   set port_buffer [reorder_driver [$output getNet]]
   if {![llength $members] || $port_buffer eq "" || ![string match BUF* [[$port_buffer getMaster] getName]]} {
     utl::error FLW 133 "chain from $scan_in ([llength $members] flops) does not reach a buffer of $scan_out"
+  }
+  # the last flop's scan-out reaches the port buffer, directly or through buffers: else the trace stopped
+  # inside the chain
+  if {![reorder_reaches $net $port_buffer 0]} {
+    utl::error FLW 138 "the chain traced from $scan_in ends after [llength $members] flops at [[lindex $members end] getName], whose scan-out does not reach $scan_out"
   }
   return [list $members $port_buffer $head]
 }
