@@ -13,6 +13,18 @@ source $::env(FLOW_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# register leaves whose sinks see over 40 ps of slew at the slow corner on placement parasitics are cut
+# into groups of about 15 um, as in the formatter (flow/report_formatter/post_cts.tcl), before the groups
+# are balanced. Left to the repair ECO on the routed top, three such leaves (98, 94 and 69 ps routed; the
+# south registers' leaf spans 121 um) were cut after the balance, and the port registers behind them came
+# 59.5 ps after the mean at SS, over the 55.6 ps port skew limit (this release's trial build; 58.5 ps
+# already on the routed top before the ECO, kit extraction). Cut here, five leaves took 20 buffers, and the
+# routed top's port registers lay at most 46.4 ps (SS) and 38.0 ps (FF) from the mean, kit extraction.
+source [file join [file dirname [info script]] .. clock_split.tcl]
+split_clock_leaves 40 15
+detailed_placement
+estimate_parasitics -placement
+
 # hook scripts run inside a procedure: what the procedures below share is global
 set block [ord::get_db_block]
 set ::trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
