@@ -97,10 +97,103 @@ set stem [file rootname $::env(ECO_OUT)]
 file mkdir [file dirname $::env(ECO_OUT)]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 utl::info FLW 511 "$electrical slew and capacitance violations"
+proc lib_cell {name} {
+  lindex [get_lib_cells -quiet */$name] 0
+}
 set leaves [slow_clock_leaves $block $clock_slew_limit]
 utl::info FLW 512 "[llength $leaves] clock leaves over $clock_slew_limit ps of slew"
+
+# Macro clocks fed by arrival (flow/clock_attach.tcl, MACRO_CLOCK_OFFSET) are placed on placement
+# parasitics; routed, they moved by -17 to +9 ps at SS, and one of the formatter's came to -36.5 ps of the
+# register mean, outside the plan's window of -30 to +30 ps (this release's trial build). Here, on the
+# parasitics that sign-off extracted, each pair (macro_clock_feed_N, macro_clock_buffer_N) takes the sizes
+# that bring its macro's clock nearest the offset at both corners, where that gains over 2 ps and the
+# macro is far off (below); the feed drives the long wire, so its size sets most of
+# the delay. A size whose slew at the pair's pins passes the clock slew limit above is not taken.
+# Only a macro more than 20 ps off the target (outside -25 to +15 ps with the formatter's -5) is sized:
+# that keeps 5 ps of the window for the rest of the route. Sizing every macro more than 5 ps off moved six
+# of eleven, and the hold repair at their data pins then took 236 hold cells where it had taken 130 (this
+# release's trial of the step on the trial build's formatter), against a routed utilization already at 60.9%.
+set macro_resize {}
+if {[env_var_exists_and_non_empty MACRO_CLOCK_OFFSET]} {
+  set macro_target [expr {$::env(MACRO_CLOCK_OFFSET) * 1e-12}]
+  set macro_tolerance 20e-12
+  lassign [::clock_arrival::measure clk] macro_clock register_pins macro_means
+  if {![dict size $macro_means]} {
+    utl::error FLW 525 "no register clock arrival to place the macro clocks against"
+  }
+  set feed_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f}
+  set attach_sizes {BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f}
+  # a macro pin's miss from the target: the worst over the corners
+  proc macro_miss {pins clock means target} {
+    # arrivals are read from the timing graph, which a query brings up to date after a resize
+    sta::worst_slack_cmd max
+    set miss 0.0
+    foreach pin $pins {
+      set arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock]
+      dict for {corner mean} $means {
+        set miss [expr {max($miss, abs([dict get $arrivals $corner] - $mean - $target))}]
+      }
+    }
+    return $miss
+  }
+  proc worst_slew {pins} {
+    tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]
+  }
+  set pairs 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^macro_clock_buffer_(\d+)$} [$inst getName] -> index]} {
+      continue
+    }
+    set feed [$block findInst macro_clock_feed_$index]
+    if {$feed eq "NULL"} {
+      utl::error FLW 526 "macro_clock_buffer_$index has no feed buffer macro_clock_feed_$index"
+    }
+    incr pairs
+    set net [[$inst findITerm Y] getNet]
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set watched [concat $pins [get_pins [$inst getName]/A]]
+    set feed_cell [get_cells [$feed getName]]
+    set attach_cell [get_cells [$inst getName]]
+    set feed_master [[$feed getMaster] getName]
+    set attach_master [[$inst getMaster] getName]
+    set before [macro_miss $pins $macro_clock $macro_means $macro_target]
+    utl::info FLW 529 "macro_clock_buffer_$index: [format %.1f [expr {$before * 1e12}]] ps off [format %.1f [expr {$macro_target * 1e12}]], slew [format %.1f [worst_slew $watched]] ps"
+    if {$before <= $macro_tolerance} {
+      continue
+    }
+    set best [list $feed_master $attach_master $before]
+    foreach feed_size $feed_sizes {
+      replace_cell $feed_cell [lib_cell ${feed_size}_ASAP7_75t_L]
+      foreach attach_size $attach_sizes {
+        replace_cell $attach_cell [lib_cell ${attach_size}_ASAP7_75t_L]
+        set miss [macro_miss $pins $macro_clock $macro_means $macro_target]
+        if {[info exists ::env(ECO_DEBUG)]} {
+          puts "  $feed_size $attach_size [format %.1f [expr {$miss * 1e12}]] slew [format %.1f [worst_slew $watched]]"
+        }
+        if {$miss < [lindex $best 2] - 2e-12 && [worst_slew $watched] <= $clock_slew_limit} {
+          set best [list ${feed_size}_ASAP7_75t_L ${attach_size}_ASAP7_75t_L $miss]
+        }
+      }
+    }
+    replace_cell $feed_cell [lib_cell $feed_master]
+    replace_cell $attach_cell [lib_cell $attach_master]
+    lassign $best new_feed new_attach miss
+    if {$new_feed ne $feed_master || $new_attach ne $attach_master} {
+      lappend macro_resize [$feed getName] $new_feed [$inst getName] $new_attach
+      utl::info FLW 527 "macro_clock_feed_$index $feed_master -> $new_feed, macro_clock_buffer_$index $attach_master -> $new_attach: [format %.1f [expr {$before * 1e12}]] -> [format %.1f [expr {$miss * 1e12}]] ps off [format %.1f [expr {$macro_target * 1e12}]]"
+    }
+  }
+  utl::info FLW 528 "[expr {[llength $macro_resize] / 4}] of $pairs macro clock feeds resized"
+}
+
 if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold_margin && $electrical == 0
-    && ![llength $leaves]} {
+    && ![llength $leaves] && ![llength $macro_resize]} {
   utl::info FLW 502 "setup and hold are met with their margins, the database is written unchanged but for names"
   write_db $::env(ECO_OUT)
   write_sdc -no_timestamp $stem.sdc
@@ -142,9 +235,6 @@ set pins_before [net_pins $block]
 # the limit less the margin, on the parasitics read above, is tried at each larger buffer or inverter of
 # its kind with the net's extracted wire, and takes the first that brings its loads under that, or the
 # largest. The choice is made here and applied once the global router follows the changes.
-proc lib_cell {name} {
-  lindex [get_lib_cells -quiet */$name] 0
-}
 set upsize {}
 if {[info exists ::eco_upsize_limit]} {
   set target [expr {$::eco_upsize_limit * (1.0 - $::eco_upsize_margin)}]
@@ -225,6 +315,10 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 foreach {name master} $upsize {
   replace_cell [get_cells $name] [lib_cell $master]
+}
+foreach {feed feed_master buffer buffer_master} $macro_resize {
+  replace_cell [get_cells $feed] [lib_cell $feed_master]
+  replace_cell [get_cells $buffer] [lib_cell $buffer_master]
 }
 
 # A leaf whose sinks lie along a port edge can span 60 um, and its slew then breaks the clock limit. Its

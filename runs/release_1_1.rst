@@ -1,7 +1,7 @@
 Release 1.1: hold-cell and utilization recovery (in progress)
 ==============================================================
 
-Release 1.1 takes back the area and power that hold cells cost the partitions in release 1.0 (commit 656b0d7), in the same outlines and with the RTL and benches unchanged. This record gives the flow changes, the runs made with them so far, and what is still open. Release 1.1 is not yet made: its ``make signoff`` of one commit from an empty build folder, the top, the ECO revision and ``signoff run --release`` have not been run with the new flow, and ``runs/signoff.csv`` still holds release 1.0's figures.
+Release 1.1 takes back the area and power that hold cells cost the partitions in release 1.0 (commit 656b0d7), in the same outlines and with the RTL and benches unchanged. This record gives the flow changes, a trial of the release build, the faults that the trial found and their fixes, and what is still open. Release 1.1 is not yet made: the trial was ``make signoff`` of commit 41f57e2 from an empty build folder in one piece, and four of its six sign-off runs failed, on faults that have been fixed since in the flow or in sign-off configurations but not yet rebuilt together. The release build (``make signoff`` of one commit, in one piece, with ``--record``) and ``signoff run --release`` at every level are still to run, and ``runs/signoff.csv`` still holds release 1.0's figures.
 
 Flow changes
 ------------
@@ -16,113 +16,156 @@ Each change is at a cause that ``runs/hold_buffers.rst`` named or that a run bel
 #. Formatter hold cells made smaller (``flow/route_repair.tcl``, after the repairs at global route). Each HB4xp67 hold cell takes the smallest of HB3xp67, HB2xp67 and HB1xp67 that keeps hold through it and through the driver ahead of it within the margin, and setup through it, at both corners: 2,469 cells, 86.9 um2, at the formatter's global route. Done instead in the repair ECO on the routed databases, it made 357 (slice) and 3,094 (formatter) cells smaller, and rerouting their nets left 195 and 3,596 router violations that routing every net afresh did not clear; that form was dropped.
 #. Repair ECO route. The ECO session now reads the global router's layer settings at every level, and takes the tree's non-default rule (double spacing) off the clock nets ahead of its detailed route. Without the latter the slice's repair of 40 nets kept 361 clock-to-rail spacing violations at the pins of the gated trees' root buffers and clock gates, none of which its first route had; with it the same repair routed clean in two iterations. A second repair round now names its clock-leaf split buffers afresh (the formatter's second round had stopped on a name that the first round used).
 
-Runs of this release so far
----------------------------
+Trial of the release build
+--------------------------
 
-Runs on this machine on 24 December 2026: the slice on commit 62583d8, the formatter on 67f0fea (its tree and global route from 3c763cb, whose flow files for those stages 67f0fea keeps). Slack is in ps; figures from sign-off's report unless said.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Level
-     - What
-     - Result
-   * - formatter-cts-2 to formatter-cts-5
-     - report_formatter
-     - tree stage with the macro attachment forms above, then with the gated groups balanced
-     - last: macro clocks -25.5 to +6.9 ps at SS and -21.1 to -1.3 ps at FF from the register mean; 2,657 hold cells; setup +29.9 at SS (flow report on placement parasitics)
-   * - formatter-grt-2
-     - report_formatter
-     - global route with the hold cells made smaller
-     - utilization 60.8% (61.4% without), setup -3.5 at SS, hold +6.0 at FF, no overflow
-   * - slice-signoff-8
-     - aggregation_slice
-     - whole ``signoff run`` of the repaired slice
-     - SIGNOFF FAIL on ``record`` alone (28 checks pass): cell area, power and wire length moved from release 1.0's recorded figures, which ``--record`` renews in the release build
-
-The slice, release 1.0 against this release
--------------------------------------------
-
-Release 1.0 figures are from its release build (runs slice-signoff-7 and ``runs/release_1_0.rst``); this release's from run slice-signoff-8 and the project's own scripts on its signed-off database and extraction. Hold cells are counted by ``scripts/hold_buffer_report`` at FF, each classed by the endpoint of the worst hold path through it; the clock network by ``scripts/clock_network_report``; utilization by ``scripts/level_figures``; the clock by ``scripts/clock_report``; the record loop by ``make slice-record-loop``.
+``make -j3 signoff SIGNOFF_ARGS=--record`` of commit 41f57e2, on a clean clone with an empty build folder on this machine, from 21:45 on 24 December to 01:39 on 25 December 2026 (233 minutes, in one piece). It built every level of both revisions to GDS and ran the whole ``signoff run`` at each, then exited 2 at the top's failed run, so that its own checks did not run inside it (the fault of item 3 below). They were run on the same build folder afterwards (``make own-layout-checks``, both revisions). Its ``--record`` wrote that clone's ``runs/signoff.csv``; the file was not taken into the project, since the runs did not pass. Run names: slice-signoff-9, formatter-signoff-9, top-signoff-7 (base), slice-eco-signoff-5, formatter-eco-signoff-3, top-eco-signoff-3 (ECO revision). Slack is sign-off's, in ps, in mode ``func``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
+   * - Level
+     - Revision
+     - Verdict
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - aggregation_slice
+     - base
+     - SIGNOFF FAIL, 26 checks pass; ``gatesim``: the silence run on the final netlist had no verdict within its 40 minutes
+     - +49.2
+     - +23.5
+     - +230.0
+     - +6.0
+   * - report_formatter
+     - base
+     - SIGNOFF PASS, 27 checks
+     - +13.3
+     - +11.2
+     - +167.0
+     - +5.9
+   * - telemetry_loop
+     - base
+     - SIGNOFF FAIL, 25 checks pass; ``clocks``: port skew 59.5 ps at SS against 55.6 (4 of 402 port registers); ``levels``: the slice's run failed; ``ir`` open (its ``tool:`` row, 3.66% / 6.62% in this run)
+     - +52.9
+     - +24.2
+     - +266.9
+     - +8.1
+   * - aggregation_slice
+     - ECO
+     - SIGNOFF FAIL, 27 checks pass, gate-level simulation among them; ``frozen``: two hold cells of the ECO's list have other names in the new base
+     - +10.7
+     - +23.5
+     - +230.3
+     - +6.0
+   * - report_formatter
+     - ECO (the base formatter)
+     - SIGNOFF PASS, 27 checks
+     - +13.3
+     - +11.2
+     - +167.0
+     - +5.9
+   * - telemetry_loop
+     - ECO
+     - SIGNOFF FAIL as at the base, 25 checks pass
+     - +52.9
+     - +24.2
+     - +266.9
+     - +8.1
+
+Own checks on the trial build (base, then ECO revision): scan shift passes at the slice (4 chains, 4,889 flops) and the formatter (4 chains, 6,213 flops) and fails at the top (item 4); scan capture, level figures, clock network census, flat timing in both modes and the IR stand-in pass; the formatter's clock report fails on one macro clock (item 6). Flat timing: setup +29.0 ps at SS and hold +4.3 ps at FF in ``func`` (release 1.0: +14.1 and +5.8), hold +6.0 ps at FF in ``shift`` (+8.9). The IR stand-in reads 1.22% (VDD) and 1.25% (VSS) against 2%.
+
+Release 1.0 against the trial
+-----------------------------
+
+Release 1.0's figures are from its release build (``runs/release_1_0.rst``) and from the project's scripts on its signed-off databases; the trial's from the runs above and the same scripts on the trial's databases and extraction. Hold cells are counted by ``scripts/hold_buffer_report`` at FF (commit 1b047c1, which reads the top too), each classed by the endpoint of the worst hold path through it; the clock network by ``scripts/clock_network_report``; utilization by ``scripts/level_figures``; the clock by ``scripts/clock_report``; the record loop by ``make slice-record-loop``. Power is sign-off's at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and figure
      - Release 1.0
-     - This release
-   * - Hold cells (register data / macro inputs)
+     - Trial (41f57e2)
+   * - Slice: hold cells (register data / macro inputs)
      - 4,093 (3,858 / 235)
      - 508 (405 / 103)
-   * - Cell area, routed
-     - 4,783.2 um2
-     - 4,301.8 um2
-   * - Utilization, routed (placed 58.3% in both)
-     - 64.6%
-     - 60.2%
-   * - Clock network: cells, area, balance buffers
+   * - Slice: utilization routed (placed)
+     - 64.6% (58.3%)
+     - 60.2% (58.3%)
+   * - Slice: power, of it clock
+     - 29.291 mW, 2.788 mW
+     - 28.496 mW, 2.016 mW
+   * - Slice: clock network cells, area, balance buffers
      - 833, 282.0 um2, 9
      - 749, 170.9 um2, 14
-   * - Power at TT (clock)
-     - 29.291 mW (2.788 mW)
-     - 28.496 mW (2.016 mW)
-   * - Register insertion and skew at SS
-     - 255.4 ps, 32.5 ps
-     - 223.3 ps, 26.3 ps
-   * - Macro clocks from the register mean, SS / FF
-     - +12.0 to +29.5 ps / not recorded here
-     - +13.4 to +28.9 ps / +4.9 to +19.2 ps
-   * - Setup at SS, hold at FF
-     - +39.0 ps, +14.2 ps
-     - +49.2 ps, +6.0 ps
-   * - Record loop at SS on sign-off's extraction
-     - +51.5 ps
-     - +72.5 ps
-   * - Scan shift through every chain
-     - passes
-     - passes (4 chains, 4,889 flops)
+   * - Slice: register insertion and skew at SS; macro clocks from the register mean, SS / FF
+     - 255.4 ps, 32.5 ps; +12.0 to +29.5 ps / not recorded
+     - 223.3 ps, 26.3 ps; +13.4 to +28.9 ps / +4.9 to +19.2 ps
+   * - Slice: record loop at SS (hold at FF)
+     - +51.5 ps (+17.6 ps)
+     - +72.5 ps (+6.0 ps)
+   * - ECO slice: hold cells (register data / macro inputs)
+     - 4,091 (3,884 / 207)
+     - 507 (419 / 88)
+   * - ECO slice: utilization routed; power
+     - 64.7%; 29.297 mW
+     - 60.3%; 28.503 mW
+   * - ECO slice: cells added, moved, removed by ``make eco``
+     - 176, 0, 18
+     - 176, 0, 17
+   * - Formatter: hold cells (register data / macro inputs)
+     - 5,281 (3,401 / 1,880)
+     - 3,407 (2,544 / 863)
+   * - Formatter: utilization routed (placed)
+     - 63.6% (58.4%)
+     - 60.9% (58.4%)
+   * - Formatter: power, of it clock
+     - 37.659 mW, 1.862 mW
+     - 37.138 mW, 1.343 mW
+   * - Formatter: clock network cells, area, balance buffers, longest buffer run
+     - 884, 333.1 um2, 20, 6
+     - 856, 198.8 um2, 23, 8
+   * - Formatter: register skew SS / FF
+     - 97.2 ps / not recorded
+     - 71.1 ps / 59.9 ps
+   * - Formatter: macro clocks from the register mean, SS / FF
+     - -32.3 to +32.6 ps / -31.5 to +24.5 ps
+     - -36.5 to +4.0 ps / -26.8 to +4.4 ps
+   * - Top: hold cells (register data / partition inputs / unconstrained)
+     - 1,146 (1,142 / 0 / 4)
+     - 951 (933 / 15 / 3)
+   * - Top: power, of it clock (ECO revision)
+     - 158.095 mW, 2.039 mW (158.122 mW)
+     - 153.829 mW, 1.473 mW (153.857 mW)
+   * - Top: clock network cells, area, balance buffers, longest buffer run
+     - 395, 126.4 um2, 29, 11
+     - 399, 88.9 um2, 41, 15
+   * - Top: hold at FF, sign-off and flat (``func``)
+     - +2.4 ps, +5.8 ps
+     - +8.1 ps, +4.3 ps
 
-The hold slack at FF is lower because the margin is now the 6 ps that flat timing needs, not 20 ps; it is within that margin. The slice's sign-off run fails only its ``record`` check, which compares the run's main figures with ``runs/signoff.csv``: cell area, power and wire length have moved from release 1.0's recorded values by this release's changes. The release build renews the file with ``--record``.
+The hold cells fell by 88% in the slice, 35% in the formatter and 17% at the top; both partitions, and the ECO slice, now lie within 56% + 5 points routed. The hold slack at FF in the partitions is the 6 ps margin that flat timing needs, no longer 20. At the top, the balance delay is now made of smaller buffers: less area and clock power, but a longer run (15 cells from ``delaybuf_22_clk`` to ``clkbuf_0_top_clock_south_clk_regs``). The flat hold figure in ``func`` fell from +5.8 to +4.3 ps: the partitions keep their 6 ps inside, and the flat reading lies within that.
 
-The formatter so far
---------------------
+Faults found by the trial, and their fixes
+------------------------------------------
 
-The formatter was routed and repaired (two repair rounds of 131 and 31 nets, both routed clean) but not signed off. A sign-off run of some checks on it (``--only parasitics,electrical,slack,clocks,corners,power,routing,lvs,drc``, its own output folder; run formatter-partial-1) passed slack (setup +10.9 ps at SS, hold +5.9 ps at FF), clocks, routing, DRC and LVS, and failed parasitics and power: the macro clock feed buffers (``macro_clock_feed_N``) and the nets that they drive had one name, so the netlist declared a wire and a cell alike, yosys refused it, and 11 nets had no parasitics. The slack figures therefore time those 11 macro clock nets without wire parasitics. The flow now names the nets ``macro_clock_feed_net_N``; the formatter has not been rebuilt with it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.0
-     - This build
-   * - Hold cells
-     - 5,281 (3,401 register data, 1,880 macro inputs)
-     - not counted on this layout; 2,657 at the tree stage, and 2,469 of them made smaller at global route
-   * - Cell area, routed
-     - 4,570.7 um2 (sign-off)
-     - 4,232.0 um2 by the flow's report (sign-off's reading not run; on the slice the flow's report read 2% more than sign-off)
-   * - Utilization, routed (release 1.0 placed: 58.4%)
-     - 63.6%
-     - 60.9% (``scripts/level_figures``)
-   * - Macro clocks from the register mean, SS / FF
-     - -32.3 to +32.6 ps / -31.5 to +24.5 ps (signed off)
-     - -25.5 to +6.9 ps / -21.1 to -1.3 ps (tree stage, placement parasitics)
-   * - Register spread at SS
-     - 97.2 ps skew (signed off)
-     - 333.6 to 380.0 ps at the tree stage
-   * - Setup at SS, hold at FF
-     - +12.1 ps, +7.7 ps
-     - +10.9 ps, +5.9 ps (partial run, see above)
-   * - Power at TT
-     - 37.659 mW
-     - not read (the power check did not run)
+#. The slice's gate-level silence run (2^23 idle cycles) took 2,312 s on a quiet machine (run slice-signoff-8) and had no verdict within the 40 minutes of ``patience = 2`` under ``make -j3``. The slice's sign-off configuration now has ``patience = 3`` (60 minutes; commit f865062). The bench and the netlist are unchanged.
+#. The ECO slice's ``frozen`` list named the two hold cells (``hold6113``, ``hold6912``) that the re-arm rule leaves without loads in release 1.0's base; in the new base the same data bit carries one (``hold6026``). The ECO script found and removed the right cells (``make eco`` removed 17 cells that its patch leaves unloaded); the list now names the new base's cell (commit 0dbee81). The budget is unchanged.
+#. ``make signoff`` stopped at the top's failed run, before both revisions' own checks. The top's runs no longer stop it; after the own checks a gate (``make signoff-verdicts``) reads each sign-off run's verdict and fails naming every run whose verdict is neither PASS nor OPEN (commit 75c08b4). CI sees the gate fail on made-up reports with one FAIL and one missing run (``make signoff-verdicts-case``).
+#. The top's scan shift check failed: its clk chain shifted 765 flops, and the netlist holds 1,317. The scan reorder after the tree followed at most 4 buffers from a flop's scan-out to the next scan-in; at the top one shift path runs along a functional net through 7 wire buffers that placement's repair put on it, so the trace stopped after 765 flops and only those were stitched again. The trace now follows up to 16 buffers, and a traced chain must reach its scan-out port's buffer (``FLW-0138``). On the trial top's placed database all 1,317 flops are reordered (1,294 of 1,316 links within one leaf); with the old limit, the new check stops the flow (commit 6323923).
+#. The top's port skew: release 1.1's top tree (BUFx12f and smaller) left three register leaves at 69 to 98 ps of slew after routing, one of them the south registers' leaf across 121 um. The routed top's port registers already lay up to 58.5 ps after the mean at SS on the kit's extraction (the trial's final stage, ``scripts/clock_report``); the repair ECO then cut the three leaves, after the groups had been balanced, and sign-off read 59.5 ps for four port registers against 55.6. The top's tree stage now cuts register leaves over 40 ps of slew on placement parasitics into groups of about 15 um before it balances the groups, as the formatter's does. TOP_EXPERIMENT
+#. The formatter's macro clocks: fed by arrival on placement parasitics, they moved by -17 to +9 ps through routing, and ``u_packer.u_template_high`` came to -36.5 ps at SS. The repair ECO now sizes each macro clock's feed buffer and pin buffer, on the parasitics that sign-off extracted, to bring its clock nearest the -5 ps target at both corners, where it lies more than 20 ps off, without passing 55 ps of slew at the pair's pins. Sizing every macro more than 5 ps off was tried first on the trial's formatter: it moved six of eleven macros, and the hold repair at their data pins then took 236 hold cells where the trial's had taken 130, against a utilization already at 60.9%; so only far-off macros are sized. On the trial's formatter (run formatter-eco-size-1: its repair ECO with the step, first round on the trial's sign-off extraction), one macro was sized (``macro_clock_feed_10`` BUFx4 to BUFx2, ``macro_clock_buffer_10`` BUFx12f to BUFx8: 32.0 to 21.6 ps off the target), the round added 150 cells where the trial's added 147, and on the round's own extraction (the kit's rules) the macro clocks lie from -26.8 to +4.1 ps at SS and -26.7 to +4.5 ps at FF, register skew 71.1 ps, utilization 60.9% as in the trial's same round; the second round sized none. The formatter was not signed off with it.
 
 What is open
 ------------
 
-- The formatter rebuilt from its tree stage with the feed nets' new names, and its whole sign-off; its macro clocks and register skew on the signed-off database with sign-off's extraction.
-- The top on the new partitions, with its tree from BUFx12f and smaller buffers and its repair ECO at 8 ps; its hold slack at FF against release 1.0's +2.4 ps.
-- The ECO revision made again by ``make eco`` from the new base slice, within 200 cells added or moved.
-- Flat timing, the IR stand-in and the other own checks on both revisions.
-- One ``make signoff`` of one commit from an empty build folder, in one piece, with ``--record``, and ``signoff run --release`` at every level of both revisions.
+- The release build: one ``make signoff`` of one commit from an empty build folder, in one piece, with ``--record``, and ``signoff run --release`` at every level of both revisions, with the fixes above. Until then release 1.0 (commit 656b0d7) is the signed-off design.
+- Items 5 and 6 are judged on partial runs only (see each); the release build is their first whole run.
+- The top's balance delay still runs through 15 buffers in series ahead of the south registers.
+- The top's IR row stays a ``tool:`` row (3.66% / 6.62% in run top-signoff-7, retried as the notice asked); the project's stand-in reads 1.22% / 1.25%.
+
+Earlier runs of this release
+----------------------------
+
+Before the trial, on 24 December 2026: slice-signoff-8 (the slice on commit 62583d8, the same layout and figures as slice-signoff-9, failing only ``record`` against release 1.0's recorded figures), formatter-grt-2 (global route with the hold cells made smaller: 60.8%, setup -3.5 ps, no overflow), formatter-partial-1 (some checks on a formatter whose macro clock feed buffers and their nets shared names; the netlist's gate-level reading and the extraction of those 11 nets failed, fixed in c226e4c).

@@ -306,3 +306,33 @@ Each row is one flow run that decided something. Slack is at SS with 30 ps of se
      - 0
      - 4,301.8 (60.2%)
      - :doc:`release_1_1`
+   * - release-trial-1
+     - every level, both revisions
+     - ``make -j3 signoff`` of 41f57e2 from an empty build folder, in one piece (233 minutes): formatter SIGNOFF PASS; slice FAIL on ``gatesim`` (time-out), ECO slice on ``frozen`` (names), top on ``clocks`` (port skew 59.5 ps) and ``levels``; own checks run after it: top scan shift and formatter clock report fail
+     - +49.2 slice, +13.3 formatter, +52.9 top (sign-off)
+     - 0
+     - +6.0 slice, +5.9 formatter, +8.1 top (FF, sign-off)
+     - 0 (global route)
+     - 0
+     - 4,301.8 (60.2%) slice, 4,157.3 (60.9%) formatter, 1,286.1 top
+     - :doc:`release_1_1`
+   * - top-cts-split-1
+     - telemetry_loop
+     - the trial's placed top, with register leaves over 40 ps cut at the tree stage (5 leaves, 20 buffers), to its final stage: port registers at most 46.4 ps (SS) and 38.0 ps (FF) from the mean on the kit's extraction, against 58.5 ps for the trial's top at the same stage
+     - +107.4 (final report)
+     - 0
+     - not read
+     - 0 (global route)
+     - 0
+     - not read
+     - :doc:`release_1_1`
+   * - formatter-eco-size-1
+     - report_formatter
+     - the trial's routed formatter through its repair ECO with the macro clock feeds sized where more than 20 ps off (one of 11 sized; 150 cells added in round 1, 147 in the trial): macro clocks -26.8 to +4.1 ps (SS) and -26.7 to +4.5 ps (FF) on the round's kit extraction, against -36.5 ps signed off in the trial; a first form, sizing every macro more than 5 ps off, took 236 hold cells where the trial took 130, and was dropped
+     - +12.9 (round 1, kit extraction)
+     - 0
+     - -2.3 (FF, before round 2)
+     - 0 (global route)
+     - 0
+     - 60.9% (``scripts/level_figures``)
+     - :doc:`release_1_1`

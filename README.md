@@ -8,21 +8,22 @@ The specification is in `doc/` (start at `doc/specification.rst`; ports, formats
 
 ## Status
 
-Release 1.0 is commit 656b0d7 (tagged `v1.0` where the tag exists; nothing depends on the tag). It is the signed-off design, and its figures below stand. Main after it is release 1.1 in progress, which takes back the area and power that hold cells cost the partitions, with the RTL and benches unchanged. Its record so far is `runs/release_1_1.rst`; `runs/signoff.csv` still holds release 1.0's figures. Closed and open in release 1.1 (figures from commit 62583d8 and its successors, this build):
+Release 1.0 is commit 656b0d7 (tagged `v1.0` where the tag exists; nothing depends on the tag). It is the signed-off design, and its figures below stand. Main after it is release 1.1 in progress, which takes back the area and power that hold cells cost the partitions, with the RTL and benches unchanged. Release 1.1 is not yet made. A trial of its release build, `make -j3 signoff` of commit 41f57e2 from an empty build folder in one piece (233 minutes), built and signed every level of both revisions; the formatter passed, and the slice, the ECO slice and the top failed on faults that have been fixed since, in the flow and in sign-off configurations (commits f865062 to the head of main), but not yet rebuilt together. Its record is `runs/release_1_1.rst`; `runs/signoff.csv` still holds release 1.0's figures.
 
-| Level | Release 1.0 | Release 1.1 so far |
+| Level | Release 1.0 | Trial of release 1.1 (41f57e2) |
 |---|---|---|
-| aggregation_slice | 4,093 hold cells, 64.6% routed, 29.29 mW at TT, setup +39.0 ps SS, hold +14.2 ps FF | 508 hold cells, 60.2% routed (closes the slice's utilization item), 28.50 mW, setup +49.2 ps, hold +6.0 ps, record loop +72.5 ps at SS; sign-off run slice-signoff-8 passes every check but `record`, whose figures the release build renews |
-| report_formatter | 5,281 hold cells, 63.6% routed, 37.66 mW, setup +12.1 ps, hold +7.7 ps | routed and repaired: 60.9% routed (closes the formatter's utilization item on this layout), macro clocks -25.5 to +6.9 ps at SS and -21.1 to -1.3 ps at FF of the register mean at the tree stage (inside the window; not yet measured on a signed-off database), setup +10.9 ps SS and hold +5.9 ps FF in a partial sign-off run; not signed off: that run found the macro clock feed buffers and their nets under one name, which broke the netlist's gate-level reading and the extraction of those 11 nets (fixed in the flow, not yet rebuilt) |
-| telemetry_loop | hold +2.4 ps FF, 158.1 mW | not yet rebuilt with the new partitions and its new tree buffers |
+| aggregation_slice | 4,093 hold cells, 64.6% routed, 29.29 mW at TT, setup +39.0 ps SS, hold +14.2 ps FF, record loop +51.5 ps | 508 hold cells, 60.2% routed, 28.50 mW, setup +49.2 ps, hold +6.0 ps, record loop +72.5 ps; SIGNOFF FAIL on `gatesim` alone: the silence run had no verdict within its 40-minute time-out (now 60) |
+| aggregation_slice, ECO | 4,091 hold cells, 64.7% routed, 29.30 mW, setup +21.7 ps, hold +14.3 ps; 176 cells added, 0 moved | 507 hold cells, 60.3% routed, 28.50 mW, setup +10.7 ps, hold +6.0 ps; 176 added, 0 moved; SIGNOFF FAIL on `frozen` alone: its list named release 1.0's hold cells (now the new base's) |
+| report_formatter | 5,281 hold cells, 63.6% routed, 37.66 mW, setup +12.1 ps, hold +7.7 ps, register skew 97.2 ps SS | 3,407 hold cells, 60.9% routed, 37.14 mW, setup +13.3 ps, hold +5.9 ps, register skew 71.1 ps SS; **SIGNOFF PASS**, 27 checks; one macro clock at -36.5 ps of the register mean at SS, outside the plan's 30 ps (now sized by the repair ECO) |
+| telemetry_loop | 1,146 hold cells, 158.1 mW, setup +29.8 ps, hold +2.4 ps FF | 951 hold cells, 153.8 mW, setup +52.9 ps, hold +8.1 ps FF; SIGNOFF FAIL on `clocks` (port skew 59.5 ps at SS against 55.6, now cut at the tree stage) and `levels` (the slice's run), IR `tool:` row open; its scan shift check found a chain that the reorder had cut short (fixed) |
 
-Routed layouts of this build: the slice (left, run slice-signoff-8) and the formatter (right, repaired, before sign-off).
+Routed layouts of the trial build: the slice (left, run slice-signoff-9) and the formatter (right, run formatter-signoff-9).
 
 <img src="runs/aggregation_slice_final.png" alt="Routed slice" height="240"> <img src="runs/report_formatter_final.png" alt="Routed formatter" height="120">
 
-Flow changes of release 1.1 (each with its reason where it is set, and in `runs/release_1_1.rst`): scan chains ordered after the tree along a walk of it; every partition hold margin 6 ps; trees from BUFx12f and smaller buffers at every level; the formatter's macro clocks fed by measured arrival through a buffer pair, and its gated groups balanced by feeding their gates again; the formatter's hold cells made smaller where their paths have slack to spare; the repair ECO with the router's layer settings and without the tree's spacing rule. `make signoff` runs every own check of both revisions even when one fails, then fails naming each; a clock-network census (`scripts/clock_network_report`) joins the own checks, with a CI case on which it must fail.
+Flow changes of release 1.1 (each with its reason where it is set, and in `runs/release_1_1.rst`): scan chains ordered after the tree along a walk of it; every partition hold margin 6 ps; trees from BUFx12f and smaller buffers at every level, with long register leaves cut at the tree stage at the formatter and the top; the formatter's macro clocks fed by measured arrival through a buffer pair, sized again in the repair ECO where routing left one far off, and its gated groups balanced by feeding their gates again; the formatter's hold cells made smaller where their paths have slack to spare; the repair ECO with the router's layer settings and without the tree's spacing rule. `make signoff` runs every own check of both revisions even when a sign-off run or a check fails, then fails naming each (`make signoff-verdicts`, with a CI case on which it must fail); a clock-network census (`scripts/clock_network_report`) joins the own checks; `scripts/hold_buffer_report` covers the top.
 
-Still open for release 1.1: the formatter rebuilt from its tree stage with the feed nets' new names and signed off, the top and the ECO revision (`make eco`) on the new partitions, flat timing and the own checks on them, one `make signoff` of one commit from an empty build folder in one piece, and `signoff run --release` at every level of both revisions.
+Still open for release 1.1: the release build itself, one `make signoff` of one commit from an empty build folder in one piece with `--record`, and `signoff run --release` at every level of both revisions. The fixes after the trial were judged on partial runs only (`runs/release_1_1.rst`, each item). Until that build passes, the utilization and formatter clock rows of `signoff/pending` stay open with the trial's figures.
 
 Release 1.0's figures are from its release build (`runs/release_1_0.rst`): `make signoff` from a clean checkout with an empty build folder (commit 6e91826, stopped once to fix the order of the ECO stages in commit bfb6972 and continued on the same build folder), which reproduced every figure already recorded in `runs/signoff.csv`, and `signoff run --release` at every level of both revisions. The tagged commit differs from bfb6972 only in documentation, run records and the text of `signoff/pending`. Only `SIGNOFF PASS` is signed off.
 
@@ -56,12 +57,12 @@ The top's IR item is listed as a fault of the sign-off command (`signoff/pending
 Open items, each in `signoff/pending` or below:
 
 - The top's IR row (`tool:`), above.
-- Utilization: the routed partitions stand at 64.6% (slice) and 63.6% (formatter), beyond the plan's 5 points over 56%; placed, they are 58.3% and 58.4%. The outlines are the locked die-area goal's, sized at 56% of the first pass's placed area; the hold cells (4,093 in the slice, 5,281 in the formatter, `runs/hold_buffers.rst`) make most of the rise.
-- The formatter's clock: its macro clocks lie from -32.3 to +32.6 ps of its registers' mean at SS against the plan's 30 ps (design review R10), and its register skew is 97.2 ps at SS (`scripts/clock_report`). Release 1.1's flow feeds them by measured arrival (above); the signed-off formatter is still release 1.0's.
-- The top's hold margin is small: +2.4 ps at FF on sign-off's own reading and +5.8 ps in flat timing, against the 6 ps that the specification asks each partition to keep for the flat figure.
-- The top's repair ECO route was fragile once: with a global-route slew margin of 40% it stuck at 410 clock-to-rail spacing violations after every net was routed afresh (run top-route-16); its cause is not found, and the flow stays at the margin that routed clean.
+- Utilization: in release 1.0 the routed partitions stand at 64.6% (slice) and 63.6% (formatter), beyond the plan's 5 points over 56%; placed, they are 58.3% and 58.4%. The outlines are the locked die-area goal's, sized at 56% of the first pass's placed area; the hold cells (4,093 in the slice, 5,281 in the formatter, `runs/hold_buffers.rst`) make most of the rise. In the trial of release 1.1 they stand at 60.2% (slice), 60.3% (ECO slice) and 60.9% (formatter), within the bound; the row closes with the release build.
+- The formatter's clock: in release 1.0 its macro clocks lie from -32.3 to +32.6 ps of its registers' mean at SS against the plan's 30 ps (design review R10), and its register skew is 97.2 ps at SS (`scripts/clock_report`). In the trial of release 1.1 they lie from -36.5 to +4.0 ps at SS and -26.8 to +4.4 ps at FF, register skew 71.1 ps at SS: one macro outside. The repair ECO now sizes that macro's feed (above); the release build is its first whole run.
+- The top's hold margin is small: in release 1.0 +2.4 ps at FF on sign-off's own reading and +5.8 ps in flat timing, against the 6 ps that the specification asks each partition to keep for the flat figure; in the trial of release 1.1, +8.1 ps and +4.3 ps.
+- The top's repair ECO route was fragile once: with a global-route slew margin of 40% it stuck at 410 clock-to-rail spacing violations after every net was routed afresh (run top-route-16). Release 1.1's repair ECO takes the tree's spacing rule off the clock nets before it routes, and both of the trial top's repair rounds routed clean; whether that was the cause at top-route-16 was not tried.
 - Gate-level simulation at the top runs the partitions as RTL.
-- Release 1.0 was built as one `make signoff` stopped once and continued on the same build folder (above); a `make signoff` of one commit from an empty build folder in one piece has not been run, for either release.
+- Release 1.0 was built as one `make signoff` stopped once and continued on the same build folder (above). The trial of release 1.1 was one `make signoff` of one commit from an empty build folder in one piece, and it failed (above); a passing one has not been run.
 
 The RTL is frozen at commit 2294368, the last commit that changed `rtl/`; the ECO revision's RTL and benches are that RTL with `eco/rtl.patch` and `eco/tb.patch` applied (`make eco-source`). Coverage is at or above 90% of lines and branches at every level and is part of CI.
 
