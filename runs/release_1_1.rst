@@ -111,6 +111,12 @@ Release 1.0's figures are from its release build (``runs/release_1_0.rst``) and 
    * - ECO slice: utilization routed; power
      - 64.7%; 29.297 mW
      - 60.3%; 28.503 mW
+   * - ECO slice: record loop at SS (hold at FF)
+     - +31.0 ps (+18.2 ps)
+     - +52.0 ps (+6.0 ps)
+   * - ECO revision: flat timing in ``func``, setup at SS and hold at FF
+     - +14.5 ps, +6.4 ps
+     - +10.7 ps, +4.6 ps
    * - ECO slice: cells added, moved, removed by ``make eco``
      - 176, 0, 18
      - 176, 0, 17
@@ -154,7 +160,7 @@ Faults found by the trial, and their fixes
 #. The ECO slice's ``frozen`` list named the two hold cells (``hold6113``, ``hold6912``) that the re-arm rule leaves without loads in release 1.0's base; in the new base the same data bit carries one (``hold6026``). The ECO script found and removed the right cells (``make eco`` removed 17 cells that its patch leaves unloaded); the list now names the new base's cell (commit 0dbee81). The budget is unchanged.
 #. ``make signoff`` stopped at the top's failed run, before both revisions' own checks. The top's runs no longer stop it; after the own checks a gate (``make signoff-verdicts``) reads each sign-off run's verdict and fails naming every run whose verdict is neither PASS nor OPEN (commit 75c08b4). CI sees the gate fail on made-up reports with one FAIL and one missing run (``make signoff-verdicts-case``).
 #. The top's scan shift check failed: its clk chain shifted 765 flops, and the netlist holds 1,317. The scan reorder after the tree followed at most 4 buffers from a flop's scan-out to the next scan-in; at the top one shift path runs along a functional net through 7 wire buffers that placement's repair put on it, so the trace stopped after 765 flops and only those were stitched again. The trace now follows up to 16 buffers, and a traced chain must reach its scan-out port's buffer (``FLW-0138``). On the trial top's placed database all 1,317 flops are reordered (1,294 of 1,316 links within one leaf); with the old limit, the new check stops the flow (commit 6323923).
-#. The top's port skew: release 1.1's top tree (BUFx12f and smaller) left three register leaves at 69 to 98 ps of slew after routing, one of them the south registers' leaf across 121 um. The routed top's port registers already lay up to 58.5 ps after the mean at SS on the kit's extraction (the trial's final stage, ``scripts/clock_report``); the repair ECO then cut the three leaves, after the groups had been balanced, and sign-off read 59.5 ps for four port registers against 55.6. The top's tree stage now cuts register leaves over 40 ps of slew on placement parasitics into groups of about 15 um before it balances the groups, as the formatter's does. TOP_EXPERIMENT
+#. The top's port skew: release 1.1's top tree (BUFx12f and smaller) left three register leaves at 69 to 98 ps of slew after routing, one of them the south registers' leaf across 121 um. The routed top's port registers already lay up to 58.5 ps after the mean at SS on the kit's extraction (the trial's final stage, ``scripts/clock_report``); the repair ECO then cut the three leaves, after the groups had been balanced, and sign-off read 59.5 ps for four port registers against 55.6. The top's tree stage now cuts register leaves over 40 ps of slew on placement parasitics into groups of about 15 um before it balances the groups, as the formatter's does. On the trial's placed top with this change (run top-cts-split-1, from commit 0dbee81, so without the scan fix of item 4), five leaves took 20 buffers; the routed top's port registers lay at most 46.4 ps (SS) and 38.0 ps (FF) from the mean on the kit's extraction, against 58.5 ps for the trial's top at the same stage; its repair ECO added 12 cells and resized 10 in its first round, routed clean, found no leaf over 55 ps, and its second round had nothing to do; sign-off's ``clocks`` (16 of 16) and ``slack`` (39 of 39: setup +47.2 ps at SS, hold +8.1 ps at FF) and ``electrical`` then passed on the repaired top (``--only``, own output folders). The whole sign-off run was not made on it.
 #. The formatter's macro clocks: fed by arrival on placement parasitics, they moved by -17 to +9 ps through routing, and ``u_packer.u_template_high`` came to -36.5 ps at SS. The repair ECO now sizes each macro clock's feed buffer and pin buffer, on the parasitics that sign-off extracted, to bring its clock nearest the -5 ps target at both corners, where it lies more than 20 ps off, without passing 55 ps of slew at the pair's pins. Sizing every macro more than 5 ps off was tried first on the trial's formatter: it moved six of eleven macros, and the hold repair at their data pins then took 236 hold cells where the trial's had taken 130, against a utilization already at 60.9%; so only far-off macros are sized. On the trial's formatter (run formatter-eco-size-1: its repair ECO with the step, first round on the trial's sign-off extraction), one macro was sized (``macro_clock_feed_10`` BUFx4 to BUFx2, ``macro_clock_buffer_10`` BUFx12f to BUFx8: 32.0 to 21.6 ps off the target), the round added 150 cells where the trial's added 147, and on the round's own extraction (the kit's rules) the macro clocks lie from -26.8 to +4.1 ps at SS and -26.7 to +4.5 ps at FF, register skew 71.1 ps, utilization 60.9% as in the trial's same round; the second round sized none. The formatter was not signed off with it.
 
 What is open

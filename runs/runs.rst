@@ -318,10 +318,10 @@ Each row is one flow run that decided something. Slack is at SS with 30 ps of se
      - :doc:`release_1_1`
    * - top-cts-split-1
      - telemetry_loop
-     - the trial's placed top, with register leaves over 40 ps cut at the tree stage (5 leaves, 20 buffers), to its final stage: port registers at most 46.4 ps (SS) and 38.0 ps (FF) from the mean on the kit's extraction, against 58.5 ps for the trial's top at the same stage
-     - +107.4 (final report)
+     - the trial's placed top, with register leaves over 40 ps cut at the tree stage (5 leaves, 20 buffers), to its final stage: port registers at most 46.4 ps (SS) and 38.0 ps (FF) from the mean on the kit's extraction, against 58.5 ps for the trial's top at the same stage; after its repair ECO (12 cells added, 10 resized, routed clean) sign-off's ``clocks``, ``slack`` and ``electrical`` pass (``--only``)
+     - +47.2 (sign-off, after repair)
      - 0
-     - not read
+     - +8.1 (FF, sign-off)
      - 0 (global route)
      - 0
      - not read
