@@ -15,7 +15,7 @@ Release 1.0 is commit 656b0d7 (tagged `v1.0` where the tag exists; nothing depen
 | aggregation_slice | 4,093 hold cells, 64.6% routed, 29.29 mW at TT, setup +39.0 ps SS, hold +14.2 ps FF, record loop +51.5 ps | 508 hold cells, 60.2% routed, 28.50 mW, setup +49.2 ps, hold +6.0 ps, record loop +72.5 ps; SIGNOFF FAIL on `gatesim` alone: the silence run had no verdict within its 40-minute time-out (now 60) |
 | aggregation_slice, ECO | 4,091 hold cells, 64.7% routed, 29.30 mW, setup +21.7 ps, hold +14.3 ps; 176 cells added, 0 moved | 507 hold cells, 60.3% routed, 28.50 mW, setup +10.7 ps, hold +6.0 ps; 176 added, 0 moved; SIGNOFF FAIL on `frozen` alone: its list named release 1.0's hold cells (now the new base's) |
 | report_formatter | 5,281 hold cells, 63.6% routed, 37.66 mW, setup +12.1 ps, hold +7.7 ps, register skew 97.2 ps SS | 3,407 hold cells, 60.9% routed, 37.14 mW, setup +13.3 ps, hold +5.9 ps, register skew 71.1 ps SS; **SIGNOFF PASS**, 27 checks; one macro clock at -36.5 ps of the register mean at SS, outside the plan's 30 ps (now sized by the repair ECO) |
-| telemetry_loop | 1,146 hold cells, 158.1 mW, setup +29.8 ps, hold +2.4 ps FF | 951 hold cells, 153.8 mW, setup +52.9 ps, hold +8.1 ps FF; SIGNOFF FAIL on `clocks` (port skew 59.5 ps at SS against 55.6, now cut at the tree stage) and `levels` (the slice's run), IR `tool:` row open; its scan shift check found a chain that the reorder had cut short (fixed) |
+| telemetry_loop | 1,146 hold cells, 158.1 mW, setup +29.8 ps, hold +2.4 ps FF | 951 hold cells, 153.8 mW, setup +52.9 ps, hold +8.1 ps FF; SIGNOFF FAIL on `clocks` (port skew 59.5 ps at SS against 55.6; with long leaves now cut at the tree stage, a partial run passes sign-off's clocks and slack, run top-cts-split-1) and `levels` (the slice's run), IR `tool:` row open; its scan shift check found a chain that the reorder had cut short (fixed) |
 
 Routed layouts of the trial build: the slice (left, run slice-signoff-9) and the formatter (right, run formatter-signoff-9).
 
