@@ -77,7 +77,7 @@ First review
      - medium
      - Macro clocks balanced with their registers, a write clock late only by the write-pin offset (about 40 ps), hold buffers counted in the cell estimates.
      - the flow's clock-tree report (macro clock arrival minus the register mean at SS and FF) and hold-buffer count for each partition
-     - passes at the slice (macro clocks +12.0 to +29.5 ps from the register mean at SS, scripts/clock_report on the repaired database of run slice-signoff-3); open at the formatter (-32.3 to +32.6 ps at SS, -31.5 to +24.5 ps at FF on the signed-off database of run formatter-signoff-6 with its extraction). Hold cells in the signed-off databases: 4,093 (slice) and 5,281 (formatter). By endpoint (scripts/hold_buffer_report at FF, runs/hold_buffers.rst) the formatter's macro inputs take 1,880, inside the estimate, and register pins 3,401, which the estimate left out; the slice's macro inputs take 235 and its register pins 3,858, mostly scan-in pins behind the 20 ps hold margin at global route. A change to the macro clock attachment was tried on the formatter's tree database only, and the formatter was not rebuilt with it. Flat timing across the hierarchy had read hold at the formatter's macro data pins 54.3 ps short at FF; that run had timed without wire parasitics, and with them read in, hold at those pins passes (runs/top_signoff_2.rst). Release 1.1, in progress (runs/release_1_1.rst): with the scan order after the tree and 6 ps hold margins the signed-off slice carries 508 hold cells (405 register data, 103 macro inputs; run slice-signoff-8), and the formatter's macro clocks, fed by measured arrival, lie from -25.5 to +6.9 ps at SS at its tree stage; the formatter is not yet signed off with them. In the trial of the release 1.1 build (runs/release_1_1.rst) the signed-off partitions carry 508 (slice) and 3,407 (formatter: 2,544 register data, 863 macro inputs) hold cells, the formatter's macro clocks lie from -36.5 to +4.0 ps at SS and -26.8 to +4.4 ps at FF of the register mean (one macro outside the window; run formatter-signoff-9), and its register skew is 71.1 ps at SS; the repair ECO now sizes that macro's feed, judged on a partial run only
+     - passes in release 1.1 (below). In release 1.0 it passed at the slice (macro clocks +12.0 to +29.5 ps from the register mean at SS, scripts/clock_report on the repaired database of run slice-signoff-3) and was open at the formatter (-32.3 to +32.6 ps at SS, -31.5 to +24.5 ps at FF on the signed-off database of run formatter-signoff-6 with its extraction). Hold cells in the signed-off databases: 4,093 (slice) and 5,281 (formatter). By endpoint (scripts/hold_buffer_report at FF, runs/hold_buffers.rst) the formatter's macro inputs take 1,880, inside the estimate, and register pins 3,401, which the estimate left out; the slice's macro inputs take 235 and its register pins 3,858, mostly scan-in pins behind the 20 ps hold margin at global route. A change to the macro clock attachment was tried on the formatter's tree database only, and the formatter was not rebuilt with it. Flat timing across the hierarchy had read hold at the formatter's macro data pins 54.3 ps short at FF; that run had timed without wire parasitics, and with them read in, hold at those pins passes (runs/top_signoff_2.rst). Release 1.1 (commit f05e0f7, runs/release_1_1.rst) passes at both partitions, on the databases and sign-off extraction of its release build: with the scan order after the tree, 6 ps hold margins and the formatter's macro clocks fed by measured arrival, the signed-off slice carries 508 hold cells (405 register data, 103 macro inputs; run slice-signoff-11) and the formatter 3,414 (2,544 register data, 870 macro inputs; run formatter-signoff-11), against 4,093 and 5,281 in release 1.0; the formatter's macro clocks lie from -26.9 to +4.0 ps at SS and -26.8 to +4.4 ps at FF of its register mean, within the plan's window, with register skew 71.1 ps at SS and 59.9 ps at FF (scripts/clock_report); the slice's lie from +13.4 to +28.9 ps at SS and +4.9 to +19.2 ps at FF (run slice-signoff-11)
    * - R11
      - A partition's own IR run feeds every M6 strap, which are its pins, and the top sees only current at those pins. Current really enters at the M7 vias. An M6 strap over the north macro row drops 2.3 mV between M7 straps at 20 um pitch and 9.2 mV (1.3%) at 40 um, which neither level reports.
      - medium
