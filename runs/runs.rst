@@ -336,3 +336,23 @@ Each row is one flow run that decided something. Slack is at SS with 30 ps of se
      - 0
      - 60.9% (``scripts/level_figures``)
      - :doc:`release_1_1`
+   * - release-build-1
+     - every level, both revisions
+     - ``make -j3 signoff SIGNOFF_ARGS=--record`` of e8cae32 from an empty build folder, from 03:44 on 25 December 2026: all six sign-off runs finished (slice-signoff-10 and formatter-signoff-10 PASS, top-signoff-8 OPEN on the IR ``tool:`` row alone; slice-eco-signoff-6 and formatter-eco-signoff-4 PASS, top-eco-signoff-4 OPEN) and recorded the figures that f05e0f7 carries, the base revision's own checks passed, and slice-release-2, formatter-release-2 and formatter-eco-release-2 passed under the release bars; the machine was stopped at about 08:00, during the ECO revision's own checks, and its results were lost
+     - +49.2 slice, +13.2 formatter, +69.3 top (sign-off)
+     - 0
+     - +6.0 slice, +5.9 formatter, +8.2 top (FF, sign-off)
+     - 0 (global route)
+     - 0
+     - 60.2% slice, 60.9% formatter
+     - :doc:`release_1_1`
+   * - release-1-1
+     - every level, both revisions
+     - release 1.1's build: ``make -j3 signoff SIGNOFF_ARGS=--record`` of f05e0f7 from an empty build folder, in one piece (433 minutes, exit 0), and ``signoff run --release`` at every level: all six sign-off runs as recorded before (slice, formatter and ECO slice PASS, both tops OPEN on the IR ``tool:`` row alone), own checks of both revisions and the verdict gate PASS, ``runs/signoff.csv`` unchanged; under the release bars the partitions pass in both revisions
+     - +49.2 slice, +13.2 formatter, +69.3 top (sign-off)
+     - 0
+     - +6.0 slice, +5.9 formatter, +8.2 top (FF, sign-off)
+     - 0 (global route)
+     - 0
+     - 60.2% slice, 60.3% ECO slice, 60.9% formatter
+     - :doc:`release_1_1`
