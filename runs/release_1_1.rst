@@ -9,7 +9,7 @@ What was run
 On 25 December 2026 (times UTC), on a machine with no earlier results, from a clean clone of the repository with an empty build folder:
 
 #. ``make -j3 signoff SIGNOFF_ARGS=--record`` of commit f05e0f7, from 08:06 to 15:19 (433 minutes, in one piece; exit 0). It built every level of both revisions to GDS (the ECO revision through ``make eco`` on the new base slice and ``make top-eco``), ran the whole ``signoff run`` at every level of both revisions with ``--record``, then the project's own checks on the layouts of both revisions and the verdict gate. It shared the machine with a trial of CI for its first 47 minutes and with the release runs below from 10:54, so it took longer than the trial build's 233 minutes.
-#. ``signoff run --release`` at every level of both revisions, each with its own output folder under ``build/release/``, beside the build, with 4 cores each: the partitions' runs one at a time, each once that level's ``--record`` run had written its report (from 10:54 to 13:50), and the top's two runs together from 14:04, once both top databases were final, while the top's ``--record`` runs were still in their DRC (both still in their DRC when this record was written).
+#. ``signoff run --release`` at every level of both revisions, each with its own output folder under ``build/release/``, beside the build, with 4 cores each: the partitions' runs one at a time, each once that level's ``--record`` run had written its report (from 10:54 to 13:50), and the top's two runs together from 14:04, once both top databases were final, while the top's ``--record`` runs were still in their DRC (they ended at 15:31 and 15:33).
 
 The ``--record`` runs rewrote ``runs/signoff.csv``. It held the same figures as before: ``git diff runs/signoff.csv`` is empty after them, so this build reproduced every figure that the earlier, cut-off build of the same code had recorded (below). Under the release bars the command's ``record`` check compares each run's main figures with that file.
 
@@ -50,7 +50,7 @@ Run names: the ``--record`` runs of ``make signoff`` are slice-signoff-11, forma
    * - telemetry_loop
      - base
      - SIGNOFF OPEN, 28 checks pass; open: ``ir`` (``tool:`` row)
-     - still running when this record was written: every check that had ended passed but ``ir`` (see below)
+     - SIGNOFF FAIL, 29 checks pass (``record`` among them); failed: ``ir`` alone
      - +69.3
      - +17.8
      - +275.0
@@ -74,7 +74,7 @@ Run names: the ``--record`` runs of ``make signoff`` are slice-signoff-11, forma
    * - telemetry_loop
      - ECO
      - SIGNOFF OPEN, 28 checks pass; open: ``ir`` (``tool:`` row)
-     - still running when this record was written, as at the base
+     - SIGNOFF FAIL, 29 checks pass; failed: ``ir`` alone
      - +69.3
      - +17.8
      - +275.0

@@ -348,7 +348,7 @@ Each row is one flow run that decided something. Slack is at SS with 30 ps of se
      - :doc:`release_1_1`
    * - release-1-1
      - every level, both revisions
-     - release 1.1's build: ``make -j3 signoff SIGNOFF_ARGS=--record`` of f05e0f7 from an empty build folder, in one piece (433 minutes, exit 0), and ``signoff run --release`` at every level: all six sign-off runs as recorded before (slice, formatter and ECO slice PASS, both tops OPEN on the IR ``tool:`` row alone), own checks of both revisions and the verdict gate PASS, ``runs/signoff.csv`` unchanged; under the release bars the partitions pass in both revisions
+     - release 1.1's build: ``make -j3 signoff SIGNOFF_ARGS=--record`` of f05e0f7 from an empty build folder, in one piece (433 minutes, exit 0), and ``signoff run --release`` at every level: all six sign-off runs as recorded before (slice, formatter and ECO slice PASS, both tops OPEN on the IR ``tool:`` row alone), own checks of both revisions and the verdict gate PASS, ``runs/signoff.csv`` unchanged; under the release bars the partitions pass in both revisions and both tops fail on their IR ``tool:`` item alone, 29 checks passing
      - +49.2 slice, +13.2 formatter, +69.3 top (sign-off)
      - 0
      - +6.0 slice, +5.9 formatter, +8.2 top (FF, sign-off)

@@ -8,13 +8,13 @@ The specification is in `doc/` (start at `doc/specification.rst`; ports, formats
 
 ## Status
 
-Release 1.1 is commit f05e0f7, built and signed off by its release build: `make -j3 signoff SIGNOFF_ARGS=--record` of that commit from a clean clone with an empty build folder, in one piece (433 minutes on this machine's 15 cores), and `signoff run --release` at every level of both revisions. Its record is `runs/release_1_1.rst`, and `runs/signoff.csv` holds its recorded figures. It takes back the area and power that hold cells cost the partitions in release 1.0 (commit 656b0d7), in the same outlines, with the RTL and benches unchanged. Only `SIGNOFF PASS` is signed off.
+Release 1.1 is commit f05e0f7, built and signed off by its release build: `make -j3 signoff SIGNOFF_ARGS=--record` of that commit from a clean clone with an empty build folder, in one piece (433 minutes on this machine's 15 cores, shared with the release runs), and `signoff run --release` at every level of both revisions. Its record is `runs/release_1_1.rst`, and `runs/signoff.csv` holds its recorded figures. It takes back the area and power that hold cells cost the partitions in release 1.0 (commit 656b0d7), in the same outlines, with the RTL and benches unchanged. Only `SIGNOFF PASS` is signed off.
 
 | Level | Base revision | ECO revision |
 |---|---|---|
 | aggregation_slice | **SIGNOFF PASS**, 28 checks (slice-signoff-11); release bars **SIGNOFF PASS**, 29 checks (slice-release-3) | **SIGNOFF PASS**, 29 checks, frozen layout included (slice-eco-signoff-7); release bars **SIGNOFF PASS**, 30 checks (slice-eco-release-3) |
 | report_formatter | **SIGNOFF PASS**, 28 checks (formatter-signoff-11); release bars **SIGNOFF PASS**, 29 checks (formatter-release-3) | the base formatter: **SIGNOFF PASS**, 28 checks (formatter-eco-signoff-5); release bars **SIGNOFF PASS**, 29 checks (formatter-eco-release-3) |
-| telemetry_loop | **SIGNOFF OPEN**, 28 checks pass, DRC and LVS among them; only the IR `tool:` row is open (top-signoff-9). Release bars: **SIGNOFF FAIL** on the IR item alone (top-release-3) | **SIGNOFF OPEN**, 28 checks pass; only the IR `tool:` row is open (top-eco-signoff-5). Release bars: **SIGNOFF FAIL** on the IR item alone (top-eco-release-3) |
+| telemetry_loop | **SIGNOFF OPEN**, 28 checks pass, DRC and LVS among them; only the IR `tool:` row is open (top-signoff-9). Release bars: **SIGNOFF FAIL** on the IR item alone, 29 checks passing (top-release-3) | **SIGNOFF OPEN**, 28 checks pass; only the IR `tool:` row is open (top-eco-signoff-5). Release bars: **SIGNOFF FAIL** on the IR item alone, 29 checks passing (top-eco-release-3) |
 
 Release 1.0 against release 1.1 (slack from sign-off, in ps; power at TT from sign-off; hold cells counted on the signed-off databases by `scripts/hold_buffer_report`):
 
@@ -81,7 +81,7 @@ The test command, which CI runs on a clean checkout:
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` at every level, the project's own checks (the slice at 128 and 512 sets, the four-state reset simulation, and the scan capture proof on its passing and failing cases), the slice's flow through global placement with its constraint, endpoint, macro and supply gate, `signoff run --early` at every level and the floorplan check.
 
-`make signoff` rebuilds every level of both revisions from a clean checkout through the repair ECO to GDS (the ECO revision through `make eco`, the slice's functional ECO on its signed-off database, and `make top-eco`), runs the whole `signoff run` at each level of each revision (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), and then the project's own checks on the layouts (`make own-layout-checks`: scan shift through every chain, the scan capture proof, utilization and SLVT share, channel widths, clock skew, insertion delay and macro clock offsets, the top grid's IR drop with the partitions' power spread over their straps, and flat timing across the hierarchy at SS and FF). Each stage is redone when the content of its inputs changes. `make -j3 signoff` runs the partitions' flows, their sign-off runs and the ECO slice beside the top's flow; from an empty build folder release 1.0's build took about five hours on this machine's 15 cores, its two runs together (`runs/release_1_0.rst`), release 1.1's trial build 233 minutes in one piece, and release 1.1's build 433 minutes in one piece, beside its release runs (`runs/release_1_1.rst`). `make signoff` fails naming each own check set and each sign-off run whose verdict is neither PASS nor OPEN (`make signoff-verdicts`). Other targets: `make slice-place`, `formatter-place` and `top-place` (and `-synth`, `-floorplan`, `-global-place`, `-cts`, `-grt`, `-route`, `-final`, `-repair`, `-views`, `-report`, `-repair-report`, `-picture`, `-final-picture`) run the flow level by level; `make model` runs the Murphi models (outside CI).
+`make signoff` rebuilds every level of both revisions from a clean checkout through the repair ECO to GDS (the ECO revision through `make eco`, the slice's functional ECO on its signed-off database, and `make top-eco`), runs the whole `signoff run` at each level of each revision (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), and then the project's own checks on the layouts (`make own-layout-checks`: scan shift through every chain, the scan capture proof, utilization and SLVT share, channel widths, clock skew, insertion delay and macro clock offsets, the top grid's IR drop with the partitions' power spread over their straps, and flat timing across the hierarchy at SS and FF). Each stage is redone when the content of its inputs changes. `make -j3 signoff` runs the partitions' flows, their sign-off runs and the ECO slice beside the top's flow; from an empty build folder release 1.0's build took about five hours on this machine's 15 cores, its two runs together (`runs/release_1_0.rst`), release 1.1's trial build 233 minutes in one piece, and release 1.1's build 433 minutes in one piece, beside its release runs and, for its first 47 minutes, a trial of CI (`runs/release_1_1.rst`). `make signoff` fails naming each own check set and each sign-off run whose verdict is neither PASS nor OPEN (`make signoff-verdicts`). Other targets: `make slice-place`, `formatter-place` and `top-place` (and `-synth`, `-floorplan`, `-global-place`, `-cts`, `-grt`, `-route`, `-final`, `-repair`, `-views`, `-report`, `-repair-report`, `-picture`, `-final-picture`) run the flow level by level; `make model` runs the Murphi models (outside CI).
 
 Tools that the project needs and that the machine provides: the `signoff` command (the project's sign-off), Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), OpenSTA, Verilator, Icarus Verilog, KLayout and Rumur. `.ci/run` installs the Debian packages that the checks use beyond these.
 
