@@ -155,7 +155,7 @@ Second review
    * - R21
      - With a wait of 2 ``pclk`` edges after ``preset_n``, the first access takes the acknowledge and read data of the access abandoned by the reset.
      - medium
-     - The pclk half waits 3 ``pclk`` edges after its reset before it reads its synchronizers.
+     - The pclk half waits 3 ``pclk`` edges after its reset before it reads its synchronizers, which covers the abandoned access with ``clk`` at least twice as fast as ``pclk``.
      - APB handshake model (variant ``apb_short_pclk_ignore`` must fail), and case ``model_apb_access_after_apb_reset``, replayed in top ``apb_cross``
-     - passes (model). The replay passes too but does not cover the finding. At 900 and 100 MHz the main half drops the acknowledge of the abandoned access about 3 ns after the request falls, and the pclk half's synchronizers sample again no sooner than one ``pclk`` cycle after that fall, so the replay cannot reach the race and passes with a wait of 2 edges as well
+     - passes (model), and holds for the RTL with ``clk`` at least twice as fast as ``pclk``. The replay passes too but does not cover the finding. At 900 and 100 MHz the main half drops the acknowledge of the abandoned access about 3 ns after the request falls, and the pclk half's synchronizers sample again no sooner than one ``pclk`` cycle after that fall, so the replay cannot reach the race and passes with a wait of 2 edges as well
 

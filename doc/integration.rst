@@ -90,14 +90,14 @@ Clocks
    * - ``pclk``
      - 100 MHz (10 ns)
      - 100 MHz
-     - APB clock, asynchronous to ``clk``, pin on the west edge
+     - APB clock, asynchronous to ``clk`` and at most half its frequency, pin on the west edge
 
 The block's constraints carry 30 ps of setup uncertainty and 8 ps of hold uncertainty on each clock, and the chip's jitter must fit within them. The block balances its clock tree, partitions included. Its port budgets count from the mean arrival of the clock at the block's registers, so the chip must allow for the block's insertion delay, which the Liberty view gives.
 
 Resets
 ------
 
-``rst_n`` resets the main domain and ``preset_n`` the APB domain. Both are active low, may be asserted at any time without a clock and are released inside the block through two-flop synchronizers, so the chip may drive them from any reset logic. A domain stays in reset for at least two clock edges after its reset is released, so a short pulse still resets it completely. Either reset may be used alone. The effect of each is given in *Telemetry loop specification*, Resets, and no port accepts a transfer while the logic behind it is in reset.
+``rst_n`` resets the main domain and ``preset_n`` the APB domain. Both are active low, may be asserted at any time without a clock and are released inside the block through two-flop synchronizers, so the chip may drive them from any reset logic. A domain stays in reset for at least two clock edges after its reset is released, so a short pulse still resets it completely. Either reset may be used alone. The effect of each is given in *Telemetry loop specification*, Resets, and no port accepts a transfer while the logic behind it is in reset. An APB access that meets a main reset shorter than about one ``pclk`` cycle can complete normally and take effect after the reset, so ``apb_slverr`` does not reveal every main reset.
 
 Modes
 -----

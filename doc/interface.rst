@@ -16,7 +16,7 @@ Clocks and resets
    * - ``rst_n``
      - main reset, active low, asynchronous assertion, released through a two-flop synchronizer
    * - ``pclk``
-     - APB clock, 100 MHz, asynchronous to ``clk``
+     - APB clock, 100 MHz, asynchronous to ``clk`` and at most half its frequency
    * - ``preset_n``
      - APB reset, active low, asynchronous assertion, released through a two-flop synchronizer
 
@@ -104,7 +104,7 @@ Top-level ports
      - clk or pclk
      - scan chains (see the specification)
 
-A transfer on a valid/ready port takes place on a rising ``clk`` edge at which both are 1. ``egP_ready`` is 0 while the main domain is in reset and rises within 8 ``clk`` cycles after ``rst_n`` is released. It then stays 1 until the next main reset, because every slice takes one report per cycle. The loopback follows the usual rule that ``lb_valid`` and ``lb_data`` hold while ``lb_valid`` is 1 and ``lb_ready`` is 0. Beats of closed packets leave on consecutive cycles while ``lb_ready`` is 1. After ``rst_n`` is asserted, ``lb_valid`` is 0 from the second ``clk`` edge on (from the first in ``test_mode``), and no beat is taken.
+A transfer on a valid/ready port takes place on a rising ``clk`` edge at which both are 1. ``egP_ready`` is 0 while the main domain is in reset and rises within 8 ``clk`` cycles after ``rst_n`` is released. It then stays 1 until the next main reset, because every slice takes one report per cycle. The loopback follows the usual rule that ``lb_valid`` and ``lb_data`` hold while ``lb_valid`` is 1 and ``lb_ready`` is 0. Beats of closed packets leave on consecutive cycles while ``lb_ready`` is 1. After ``rst_n`` is asserted, a beat can still be taken on the first ``clk`` edge, and ``lb_valid`` is 0 at the second edge and after (at the first in ``test_mode``).
 
 Egress metadata word
 --------------------
@@ -354,7 +354,7 @@ Ports
    * - ``cfg_collector``
      - in
      - 48
-     - collector of class c at [6c+5:6c]
+     - collector of class c at [6c+5:6c]; read when an event enters its slice's skid buffer, so a change applies to each slice's events from one point on
    * - ``cfg_idle``
      - in
      - 16
@@ -442,14 +442,14 @@ A packet holds the records of one collector: one header beat, then one record be
    * - [15:0]
      - checksum: ones' complement of the ones' complement sum of the 31 words [511:16]
 
-A packet opens with the first record for a collector while no packet is open. It closes when it holds eight records, when a record for another collector is taken (which opens the next packet), or when ``cfg_idle`` cycles pass after its last record without another. ``lb_first`` is 1 with each header beat. The header is sent first, although it is written last. No beat of a packet is sent before the packet closes, and beats leave in the order in which packets closed.
+A packet opens with the first record for a collector while no packet is open. It closes when it holds eight records, when a record for another collector is taken (which opens the next packet), or when ``cfg_idle`` cycles pass after its last record without another (a record taken ``cfg_idle`` cycles after the last one joins the packet). ``lb_first`` is 1 with each header beat. The header is sent first, although it is written last. No beat of a packet is sent before the packet closes, and beats leave in the order in which packets closed.
 
 Events of one slice become records in their order. The order between slices is round-robin and the testbench may take it as free. The formatter takes at most one event per cycle, and no event while the loopback FIFO lacks room for a whole packet. An event that opens a packet for a collector other than that of the last packet (the first event after reset included) is followed by one cycle in which no event is taken, because the sequence macro is read for the new collector and written back for the old one. No event is lost, and a beat is never lost or repeated when ``lb_ready`` drops.
 
 Templates
 ~~~~~~~~~
 
-A template is 512 bits, written as sixteen 32-bit words. Word ``k`` holds template bits [32k+31:32k]. Words 0 and 1 are written like the others and never sent. The formatter stages the words, and word 15 writes the staged row into the collector's template. From the edge on which word 15 is taken until the template macros are written (at most 8 cycles), ``cfg_tpl_ready`` is 0 and no event is taken. A packet opened after that write uses the new template, and one opened earlier, on the edge that word 15 is taken included, uses the old one. A main reset during that time loses the staged template. Templates are not cleared by reset and are undefined until written.
+A template is 512 bits, written as sixteen 32-bit words. Word ``k`` holds template bits [32k+31:32k]. Words 0 and 1 are written like the others and never sent. The formatter stages the words, and word 15 writes the staged row into the collector's template. One staging row serves every collector, so word 15 commits the word last written at each position, for whichever collector it was written. From the edge on which word 15 is taken until the template macros are written (at most 8 cycles), ``cfg_tpl_ready`` is 0 and no event is taken. A packet opened after that write uses the new template, and one opened earlier, on the edge that word 15 is taken included, uses the old one. A main reset during that time loses the staged template. Templates are not cleared by reset and are undefined until written. So is the header checksum of a packet whose collector's template has never been written.
 
 Top registers
 -------------
@@ -557,7 +557,7 @@ Where requests meet
    * - A flow evicted and then reinserted
      - The eviction event carries the old record. The flow starts a new record with packet count 1 and no hold-off.
    * - Events from four slices in one cycle
-     - One is taken each cycle, round-robin. The others wait in their slice queues, and a queue holding eight events drops the next one.
+     - One is taken each cycle, round-robin. The others wait in their slice queues, and a queue holding eight events drops the next one. A slice whose events are not taken holds ten, eight in its queue and two in the formatter's skid buffer, and drops the next.
    * - Packet close and open
      - One cycle with no event taken after the event that opens the new packet. Sequence numbers stay continuous for each collector.
    * - Collector reopened
@@ -569,11 +569,11 @@ Where requests meet
    * - APB access while the main domain is in reset
      - Completes with ``apb_slverr`` and has no effect, when the main reset was seen before the access raised its request. A request already raised waits until the main domain leaves reset and then completes with ``apb_slverr``.
    * - APB access in the first ``pclk`` cycle after ``preset_n`` is released
-     - Executes normally, a few cycles later, because the pclk half waits 3 ``pclk`` edges before it reads its synchronizers.
+     - Executes normally, a few cycles later, because the pclk half waits 3 ``pclk`` edges before it reads its synchronizers. If the main domain is in reset or has just left it, the access completes with ``apb_slverr`` or executes normally, and is never executed twice.
    * - APB access in the first ``pclk`` cycle after the main domain leaves reset
-     - Either completes with ``apb_slverr`` (main domain still seen in reset by the pclk half) or executes normally. The order is free, and the access is never executed twice.
+     - Either completes with ``apb_slverr`` (main domain still seen in reset by the pclk half) or executes normally. The order is free, and the access is never executed twice. An access that begins more than 2 ``pclk`` cycles plus 6 ``clk`` cycles after ``rst_n`` is released executes normally.
    * - Main reset while an APB access is in flight
-     - An access not yet executed completes with ``apb_slverr`` once the main domain has left reset, and is never executed. An access executed before the reset completes normally with its own read data, or with ``apb_slverr``. No access is executed after the reset that it straddles.
+     - An access whose request was raised before the reset and not yet executed completes with ``apb_slverr`` once the main domain has left reset, and is never executed. An access executed before the reset completes normally with its own read data, or with ``apb_slverr``. An access whose request rises after the main half has left reset and is armed again executes normally, even when its setup phase began before the reset.
    * - APB reset while an access is in flight
      - The access is executed at most once. The main half answers nothing further until it has seen the request low.
    * - Main reset in mid-packet

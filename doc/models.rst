@@ -206,7 +206,7 @@ Runs
      - under 1 s
      - fails as expected
 
-With the main half's window at 2 ``clk`` edges the model passes (796,405 states), and at 1 edge it finds the same violation as with none, so 3 edges leave one edge of margin. With the pclk half's window at 2 ``pclk`` edges it fails, so 3 edges is the least that works. Both results rest on the assumption that ``clk`` is no slower than ``pclk``, which the real clocks (900 and 100 MHz) meet.
+With the main half's window at 2 ``clk`` edges the model passes (796,405 states), and at 1 edge it finds the same violation as with none, so 3 edges leave one edge of margin. With the pclk half's window at 2 ``pclk`` edges it fails, so 3 edges is the least that works. The model's main half answers on the edge on which it sees the request, where the RTL takes two more ``clk`` edges, so the 3-edge wait holds for the RTL when ``clk`` runs at least twice as fast as ``pclk``. Both results rest on that limit, which the real clocks (900 and 100 MHz) meet.
 
 Against the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~

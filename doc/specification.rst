@@ -239,7 +239,7 @@ The registers sit in the main domain. The APB slave runs on ``pclk``, and each a
 #. After its own reset, the pclk half uses neither the acknowledge nor the armed synchronizer for 3 ``pclk`` edges, and an access waits meanwhile.
 #. The pclk half completes an access at once with ``apb_slverr``, without a request, when armed is low. Otherwise it raises the request and waits for one of the acknowledges. The acknowledge completes the access with the read data, and the error acknowledge with ``apb_slverr``. A raised request is never ended because the main domain is seen in reset, because the main half may already have taken it after a short reset.
 
-The error answer has its own acknowledge rather than a flag beside the one acknowledge, because after a short main reset the pclk half may still see the old acknowledge while the main half changes the flag. A toggle handshake is not used, because a reset of one side alone would replay or invent an access. The protocol assumes that ``clk`` is no slower than ``pclk``.
+The error answer has its own acknowledge rather than a flag beside the one acknowledge, because after a short main reset the pclk half may still see the old acknowledge while the main half changes the flag. A toggle handshake is not used, because a reset of one side alone would replay or invent an access. The protocol needs ``clk`` to run at least twice as fast as ``pclk``.
 
 Timing budgets
 --------------
