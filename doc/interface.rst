@@ -571,7 +571,7 @@ Where requests meet
    * - APB access in the first ``pclk`` cycle after ``preset_n`` is released
      - Executes normally, a few cycles later, because the pclk half waits 3 ``pclk`` edges before it reads its synchronizers. If the main domain is in reset or has just left it, the access completes with ``apb_slverr`` or executes normally, and is never executed twice.
    * - APB access in the first ``pclk`` cycle after the main domain leaves reset
-     - Either completes with ``apb_slverr`` (main domain still seen in reset by the pclk half) or executes normally. The order is free, and the access is never executed twice. An access that begins more than 2 ``pclk`` cycles plus 6 ``clk`` cycles after ``rst_n`` is released executes normally.
+     - Either completes with ``apb_slverr`` (main domain still seen in reset by the pclk half) or executes normally. The order is free, and the access is never executed twice. An access that begins more than 2 ``pclk`` cycles plus 6 ``clk`` cycles after ``rst_n`` is released, and at least 2 ``pclk`` cycles after the end of any access that was in flight while the main domain was in reset, executes normally.
    * - Main reset while an APB access is in flight
      - An access whose request was raised before the reset and not yet executed completes with ``apb_slverr`` once the main domain has left reset, and is never executed. An access executed before the reset completes normally with its own read data, or with ``apb_slverr``. An access whose request rises after the main half has left reset and is armed again executes normally, even when its setup phase began before the reset.
    * - APB reset while an access is in flight
